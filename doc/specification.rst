@@ -686,7 +686,7 @@ The budgets are listed in the following table.
 ========================  =======================================================================================
 Budget                    Figure
 ========================  =======================================================================================
-cells                     top 17,000, partition 26,000 (four copies), 121,000 in all, estimates until synthesis
+cells                     top 41,000 (frozen RTL synthesized), partition 26,000 (four copies), 145,000 in all
 setup WNS, slow corner    +85 ps after placement, +40 ps after the clock tree, 0 after routing with extraction
 uncertainty               28 ps setup, 8 ps hold
 derates                   5% early and late on cells and nets, 10% on the typical-only memories

@@ -22,7 +22,34 @@ if {![info exists route(layer_adjustment)]} {
 }
 set_global_routing_layer_adjustment [join $tech(layers,$block) -] $route(layer_adjustment)
 pin_access
+
+# The global router also blocks the highest routing layer over a macro whose
+# obstructions reach the layer below it. A block may name one more layer
+# (route(empty_layer)) that the router is given with no capacity, so that the
+# highest real layer stays open over such macros. No guide may use it.
+if {[info exists route(empty_layer)]} {
+  set_routing_layers \
+    -signal [lindex $tech(layers,$block) 0]-$route(empty_layer) \
+    -clock  [join $tech(clock_layers,$block) -]
+  set_global_routing_layer_adjustment $route(empty_layer) 1.0
+}
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_grt_congestion.rpt -verbose
+if {[info exists route(empty_layer)]} {
+  set empty_guides 0
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] eq $route(empty_layer)
+          || [[$guide getViaLayer] getName] eq $route(empty_layer)} {
+        incr empty_guides
+      }
+    }
+  }
+  if {$empty_guides} {
+    flow_fail "$empty_guides global-route guides use $route(empty_layer), which has no capacity"
+  }
+  puts "FLOW no global-route guide uses $route(empty_layer)"
+  apply_layer_limits $block
+}
 estimate_parasitics -global_routing
 
 report_corners $block 5_grt_pre_repair

@@ -250,10 +250,12 @@ global_connect
 # Trunk wiring
 # ------------------------------------------------------------------------------
 
-# Double width and spacing on the trunk and on the wires from the hubs, which
-# cross partitions on M7 or run the length of a strip.
+# Double spacing at the default width on the trunk and on the wires from the
+# hubs, which cross partitions on M7 or run the length of a strip. The deck
+# takes no even multiple of the default width (M4.W.3 to M7.W.3) and no bend
+# in a double-width M5 wire (M5.AUX.3), so the width stays as it is.
 set trunk_layers [join $tech(clock_layers,$block) :]
-create_ndr -name clock_trunk -width [list $trunk_layers *2] -spacing [list $trunk_layers *2]
+create_ndr -name clock_trunk -spacing [list $trunk_layers *2]
 set wide_nets [lmap inst $trunk {clock_output_net $inst}]
 dict for {name tap} $taps {
   lappend wide_nets {*}[lmap inst [dict get $tap wire] {clock_output_net $inst}]
@@ -277,9 +279,14 @@ reorder_scan_chains
 # ------------------------------------------------------------------------------
 
 # Each enable now reaches every copy of its gate across the gate's registers,
-# and the scan order has new shift nets.
+# and the scan order has new shift nets. Repair skips a net held constant by
+# case analysis, so scan_en, held at 0 in this mode, is freed while its tree
+# to the gate copies is built.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design -verbose
+report_check_types -max_slew -max_capacitance -violators
+set_case_analysis 0 [get_ports scan_en]
 
 # ------------------------------------------------------------------------------
 # Summary

@@ -62,6 +62,9 @@ set grid(m9_spacing)           1.6
 set grid(m9_pitch)             8.0
 set grid(m9_offset)            2.0
 
+# Straps of the strips stop this far from a partition
+set grid(partition_halo)       0.5
+
 # Via cut pitches that the deck accepts between M6 and M7 and between M8 and M9
 set grid(m7_cut_pitch)         0.078
 set grid(m9_cut_pitch)         0.114
@@ -91,3 +94,9 @@ set repair(setup_iterations)   300
 # not show. Repair after the tree stands until the routed layout is
 # extracted.
 set route(repair)              0
+
+# The partitions' obstructions reach M6, so the global router would block M7,
+# the top's highest layer, over the whole column, and every trunk, tap and
+# crossing net would detour round it (R15). M8 is given to the global router
+# with no capacity, which keeps M7 open over the partitions.
+set route(empty_layer)         M8

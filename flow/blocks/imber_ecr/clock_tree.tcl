@@ -228,11 +228,14 @@ dict for {name tap} $taps {
 
 # Sink clustering is left off. On the gated nets that run the height of a
 # strip it spread the arrivals over 50 to 90 ps, against 12 to 30 without.
+# Dummy loads are left off too: the taps are balanced below with delay
+# cells, and in R15 a CKINVDCx10 dummy load stood at the worst VDD drop.
 clock_tree_synthesis \
   -clk_nets [join $tree_nets] \
   -buf_list $tech(clock_buffers) \
   -root_buf $branch_cell \
   -repair_clock_nets \
+  -dont_use_dummy_load \
   -apply_ndr none
 
 # ------------------------------------------------------------------------------

@@ -9,30 +9,32 @@ The runs that decided something are listed in the following table. Slack is
 setup slack at the SS corner with ideal clocks unless stated. A dash means that
 the stage did not reach the figure.
 
-=====  =================  =================  ========  ==========  ======  ========  ===  ================  ================================
-Run    Level              Stage reached      WNS (ps)  TNS (ps)    Hold    Overflow  DRC  Area (um2)        Record
-=====  =================  =================  ========  ==========  ======  ========  ===  ================  ================================
-R01    rebuild_partition  synthesis          -11,454   -370,646    --      --        --   3,505 cells       r01_partition_first_synthesis
-R02    imber_ecr          bench on RTL       --        --          --      --        --   --                r02_bench_first_runs
-R03    imber_ecr          synthesis          -9.5      -59.4       --      --        --   6,206 cells       r03_top_synthesis
-R04    imber_ecr          global placement   -511.2    -119,511    --      664 (*)   --   7,539 cells       r04_top_global_placement
-R05    rebuild_partition  placement          +51.2     0           --      --        --   3,767 cells       r05_partition_placement
-R06    rebuild_partition  synthesis          --        --          --      --        --   3,505 cells (**)  r05_partition_placement
-R07    imber_ecr          bench on RTL       --        --          --      --        --   --                r02_bench_first_runs
-R08    imber_ecr          mutants            --        --          --      --        --   --                r08_mutants
-R09    rebuild_partition  placement          +75.0     0           --      --        --   4,064 cells       r09_partition_drain_skid
-R10    imber_ecr          placement          -203.7    -34,170     --      --        --   7,563 cells       r10_top_placement
-R11    imber_ecr          placement          +48.4     0           --      --        --   --                r11_top_rtl_timing
-R12    rebuild_partition  sign-off (full)    +1.5      0           -2.2    0         0    4,498 um2         r12_partition_back_end
-R13    rebuild_partition  sign-off, record   +1.5      0           -2.2    0         0    4,498 um2         r13_partition_signoff
-R14    imber_ecr          clock tree         -177.8    --          +4.6    --        --   7,746             r14_top_clock_tree
-R15    imber_ecr          final and GDS      -385.4    -91,289     -290.8  0         32   9,039             r15_top_back_end
-R16    rebuild_partition  views (trial)      +8.4      0           -74.7   0         0    4,567             r16_partition_trial
-=====  =================  =================  ========  ==========  ======  ========  ===  ================  ================================
+===  =================  ================  ========  ========  ======  ========  ===  =============  ==========  =============================
+Run  Level              Stage reached     WNS (ps)  TNS (ps)  Hold    Overflow  DRC  Cells          Area (um2)  Record
+===  =================  ================  ========  ========  ======  ========  ===  =============  ==========  =============================
+R01  rebuild_partition  synthesis         -11,454   -370,646  --      --        --   24,271         3,505       r01_partition_first_synthesis
+R02  imber_ecr          bench on RTL      --        --        --      --        --   --             --          r02_bench_first_runs
+R03  imber_ecr          synthesis         -9.5      -59.4     --      --        --   41,395         6,206       r03_top_synthesis
+R04  imber_ecr          global placement  -511.2    -119,511  --      664 (*)   --   --             7,539       r04_top_global_placement
+R05  rebuild_partition  placement         +51.2     0         --      --        --   25,823         3,767       r05_partition_placement
+R06  rebuild_partition  synthesis         --        --        --      --        --   23,707 (**)    3,505       r05_partition_placement
+R07  imber_ecr          bench on RTL      --        --        --      --        --   --             --          r02_bench_first_runs
+R08  imber_ecr          mutants           --        --        --      --        --   --             --          r08_mutants
+R09  rebuild_partition  placement         +75.0     0         --      --        --   --             4,064       r09_partition_drain_skid
+R10  imber_ecr          placement         -203.7    -34,170   --      --        --   47,005         7,563       r10_top_placement
+R11  imber_ecr          placement         +48.4     0         --      --        --   41,165 (***)   --          r11_top_rtl_timing
+R12  rebuild_partition  sign-off (full)   +1.5      0         -2.2    0         0    31,390         4,498       r12_partition_back_end
+R13  rebuild_partition  sign-off, record  +1.5      0         -2.2    0         0    31,390         4,498       r13_partition_signoff
+R14  imber_ecr          clock tree        -177.8    --        +4.6    --        --   45,010 (****)  7,746       r14_top_clock_tree
+R15  imber_ecr          final and GDS     -385.4    -91,289   -290.8  0         32   52,441         9,039       r15_top_back_end
+R16  rebuild_partition  views (trial)     +8.4      0         -74.7   0         0    --             4,567       r16_partition_trial
+===  =================  ================  ========  ========  ======  ========  ===  =============  ==========  =============================
 
 (*) from a trial global route of the top after placement, made on a scratch
-copy of the flow, not by the committed flow. (**) 23,707 cells including the
-16 macros; its slack is not reported at synthesis.
+copy of the flow, not by the committed flow. (**) including the 16 macros; its
+slack is not reported at synthesis. (***) at synthesis. (****) at placement,
+before the tree. Area is the area of standard cells, without macros and
+partitions.
 
 The partition has been routed, streamed to GDS and through full sign-off
 runs (R12, R13). The top has its clock tree, is routed and extracted, has

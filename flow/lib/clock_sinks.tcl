@@ -205,31 +205,38 @@ proc feed_leaf_driver {driver net} {
 # Clock pins cut into groups of at most size by place. The longer side of
 # their bounding box is cut where each part gets its share of whole groups,
 # names breaking ties so that the cut repeats.
-proc clock_clusters {iterms size} {
+proc clock_clusters {iterms size {span 0}} {
   set count [expr {int(ceil([llength $iterms] / double($size)))}]
-  if {$count <= 1} {
+  if {$count <= 1 && ($span <= 0 || [llength $iterms] < 2)} {
     return [list $iterms]
   }
   set points [lmap iterm $iterms {list {*}[clock_centre $iterm] [clock_pin_name $iterm] $iterm}]
   lassign [clock_spread [lmap point $points {lindex $point 0}]] - x0 x1
   lassign [clock_spread [lmap point $points {lindex $point 1}]] - y0 y1
+  if {$count <= 1} {
+    if {$x1 - $x0 + $y1 - $y0 <= $span} {
+      return [list $iterms]
+    }
+    set count 2
+  }
   set axis   [expr {$x1 - $x0 >= $y1 - $y0 ? 0 : 1}]
   set sorted [lsort -real -index $axis [lsort -index 2 $points]]
   set cut    [expr {int(round([llength $iterms] * double($count / 2) / $count))}]
   set low    [lmap point [lrange $sorted 0 [expr {$cut - 1}]] {lindex $point 3}]
   set high   [lmap point [lrange $sorted $cut end] {lindex $point 3}]
-  return [concat [clock_clusters $low $size] [clock_clusters $high $size]]
+  return [concat [clock_clusters $low $size $span] [clock_clusters $high $size $span]]
 }
 
 # Every clock gate on the net takes the given cell, and one with more than
-# size clock pins below it gets copies, so that each copy drives one cluster
-# of at most size pins and stands at the cluster's centre. The copies share the gate's clock, enable
+# size clock pins below it, or with pins spread over more than span um
+# (half-perimeter), gets copies, so that each copy drives one cluster of at
+# most size pins within span and stands at the cluster's centre. The copies share the gate's clock, enable
 # and test enable, and the gated net of copy N takes the name of the gate's
 # with _cloneN. Without them the tree builder moves one gate to the root of
 # a gated tree that spans a strip, so the gate is clocked by the depth of
 # that tree ahead of its registers and its enable crosses the strip. Returns
 # the number of copies added.
-proc clock_clone_gates {net size cell} {
+proc clock_clone_gates {net size cell {span 0}} {
   set block  [ord::get_db_block]
   set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $cell]
@@ -247,7 +254,7 @@ proc clock_clone_gates {net size cell} {
       $gate swapMaster $master
     }
     set index 0
-    foreach cluster [clock_clusters [clock_loads $gated] $size] {
+    foreach cluster [clock_clusters [clock_loads $gated] $size $span] {
       if {$index == 0} {
         set copy $gate
       } else {

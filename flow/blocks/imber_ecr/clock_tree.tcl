@@ -22,13 +22,18 @@ set ctrl_net  [$ctrl_port getNet]
 # Every clock gate drives at most this many clock pins, each copy from the
 # centre of its own cluster. The RTL's x1 gate is swapped for a gate strong
 # enough to drive its cluster without a tree of its own.
+# A cluster is also cut while its pins spread over more than gate_span um
+# (half-perimeter). Cut by count alone, 316 of 713 gates in R17 drove pins
+# spread over more than 30 um, and a head-gate copy with 15 pins over 322 um
+# clocked its far register 160 ps after the mean.
 set gate_cluster 16
+set gate_span    30.0
 set gate_cell    ICGx4_ASAP7_75t_SL
 set gate_copies  0
 foreach net [list $core_net $ctrl_net] {
-  incr gate_copies [clock_clone_gates $net $gate_cluster $gate_cell]
+  incr gate_copies [clock_clone_gates $net $gate_cluster $gate_cell $gate_span]
 }
-puts "FLOW-CLOCK $gate_copies clock gate copies added, at most $gate_cluster clock pins below each gate"
+puts "FLOW-CLOCK $gate_copies clock gate copies added, at most $gate_cluster clock pins within $gate_span um below each gate"
 
 set partition_masters [hard_blocks $block]
 set partition_pins {}

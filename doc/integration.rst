@@ -5,34 +5,70 @@ Imber-ECR integration notes
 1. Design
 =========
 
-Imber-ECR is handed to chip integration as one hard block, ``imber_ecr``, of
-254 x 356 um. It holds four instances of the hardened partition
-``rebuild_partition`` and 67 memory macros (``fakeregfile_64x64`` and
-``fakeram7_256x32``). The fragment input faces west toward the data mover, the
-rebuilt output faces east toward the host DMA, and AXI4-Lite, clocks, resets and
-scan enter on the south edge. Its ports and behaviour are given in the
-Imber-ECR interface and its design in the Imber-ECR specification.
+Imber-ECR is handed to chip integration as one hard block, ``imber_ecr``. It
+holds four instances of the hardened partition ``rebuild_partition``, which is
+built, abstracted and timed as a block of its own, and 67 memory macros
+(``fakeregfile_64x64`` in the partitions and ``fakeram7_256x32`` at the top).
+The ports and their behaviour are given in the Imber-ECR interface, and the
+design in the Imber-ECR specification. Neither level is signed off yet, and
+section 10 lists what is still open.
+
+Every figure names the run that made it (Imber-ECR runs). Figures of the top
+come from its final database of run R15, and those of the partition from its
+routed database of run R12, unless a row says otherwise.
 
 2. Hand-off views
 =================
 
-The views of each level are listed in the following table. The chip uses only
-the views of the top, and the partition's views are used when the top is built.
+2.1 Files
+---------
 
-=============  =========================================  ==========================================
-View           Top ``imber_ecr``                          Partition ``rebuild_partition``
-=============  =========================================  ==========================================
-GDS            full layout, partitions and macros merged  full layout
-LEF            abstract of the die                        abstract, supply pins on M6
-Liberty        one file for each corner                   one file for each corner
-netlist        Verilog after scan insertion               Verilog after scan insertion
-SPEF           one file for each corner                   one file for each corner
-SDC            ``func`` and ``shift``                     ``func`` and ``shift``
-=============  =========================================  ==========================================
+``make views BLOCK=NAME`` copies the final views of a level into
+``build/NAME/handoff/`` under the level's name and writes ``manifest.txt``
+with the SHA-256 of each file. The views are listed in the following table.
 
-The corners are listed in the following table. The memory macros have a
-typical view only, which is used at every corner with a derate of 10%, so every
-arc through a memory is an estimate.
+=======  ===============================================  =================================================
+View     File                                             Written by
+=======  ===============================================  =================================================
+GDS      ``NAME.gds``                                     ``make gds``, cells, macros and hardened blocks
+                                                          merged
+LEF      ``NAME.lef``                                     ``make abstract``, in the session of the slow corner
+Liberty  ``NAME_slow.lib``, ``NAME_typical.lib``,         ``make abstract``, one session for each corner
+         ``NAME_fast.lib``
+netlist  ``NAME.v``                                       ``make final``, with scan, without taps and fillers
+SPEF     ``NAME_slow.spef``, ``NAME_typical.spef``,       ``make final``, OpenRCX at each corner
+         ``NAME_fast.spef``
+SDC      ``NAME.func.sdc``, ``NAME.shift.sdc``            copies of ``constraints/``
+=======  ===============================================  =================================================
+
+The LEF and Liberty views are written from the stage named by
+``ABSTRACT_SOURCE`` (``6_final`` unless set). The SDC files take the mean clock
+arrival at the port registers from the layout, through the sign-off command's
+SDC helper (``at_mean_arrival``). A timing tool without that helper must be
+given the figures of section 6.2 as fixed clock latency for the port budgets.
+
+2.2 Source of each view
+-----------------------
+
+The state of the views of each level is given in the following table.
+
+=====================  ==========================  ====================================================
+Level                  Views                       Source
+=====================  ==========================  ====================================================
+``rebuild_partition``  all, in ``handoff/``        routed database of R12. GDS, LEF and Liberty are the
+                                                   files that the top's sign-off run R15 read (same
+                                                   SHA-256).
+``imber_ecr``          GDS, netlist, SPEF          final database of R15 (``build/imber_ecr/6_final.*``)
+``imber_ecr``          LEF, Liberty, ``handoff/``  not written, ``make views BLOCK=imber_ecr`` has not
+                                                   run
+=====================  ==========================  ====================================================
+
+2.3 Corners
+-----------
+
+The corners are listed in the following table. The memory macros have a typical
+view only, which is read at every corner with a derate of 10%, so every arc
+through a memory is an estimate.
 
 ========  =======  ===========  ===================================
 Corner    Voltage  Temperature  Use
@@ -42,84 +78,344 @@ typical   0.70 V   25 C         power and static drop
 fast      0.77 V   0 C          hold and setup
 ========  =======  ===========  ===================================
 
-3. Clocks and resets
-====================
+3. Outline and pins
+===================
 
-The chip must provide the clocks and resets in the following table.
+The outline of each level is measured against its locked goal in the following
+table.
 
-================  ===============================================================================
-Port              Requirement
-================  ===============================================================================
-``core_clk``      943 ps (1.06 GHz) in func, 10 ns in shift
-``ctrl_clk``      1,886 ps from the chip divider of the same source as ``core_clk``, rising edges
-                  aligned with every second rising edge of ``core_clk``, 10 ns in shift
-``core_rst_n``    active low, synchronous to ``core_clk``, at least 8 ``core_clk`` cycles
-``ctrl_rst_n``    active low, synchronous to ``ctrl_clk``, at least 8 ``ctrl_clk`` cycles
-================  ===============================================================================
+=====================  =================  ==========  ===============  =====
+Level                  Die (um)           Area (um2)  Goal (um2)       Run
+=====================  =================  ==========  ===============  =====
+``rebuild_partition``  200.772 x 76.140   15,286.8    at most 15,300   R12
+``imber_ecr``          273.348 x 382.860  104,654.0   at most 104,700  R15
+=====================  =================  ==========  ===============  =====
 
-Both clocks must run while either reset is applied, because no flop in the
-block has an asynchronous reset. The resets can be asserted and released in any
-order, and both must be applied at power-up. The insertion delay inside the
-block is at most 595 ps to every flop and macro. The data mover and the host DMA
-exchange the streams with the block without retiming, so their own clock trees
-must be balanced to that insertion delay.
+The top is 1.40 times as tall as it is wide, with its core 1.08 um inside the
+die edge. The four partitions stand in one column in orientation N, at
+x = 41.904 um, with ``u_partition3`` at y = 41.088 um and each next instance
+88.128 um higher, so the channels between them are 11.988 um.
 
-4. Port timing
-==============
+Every signal pin lies on the edge of its side, on the layer given in the
+following table. Neither level has a pin on its north edge, and the top has no
+supply pin (section 5).
 
-The port budgets are listed in the following table. A budget is the delay that
-the outside takes before an input or after an output, counted from the mean
-clock arrival at the block's registers. Every port is timed with a
-``BUFx4_ASAP7_75t_R`` driver and a load of 4 fF. The budgets of the partition
-and their derivation are given in the Imber-ECR constraints.
+=====================  =====  =====  ================================================  ===================
+Level                  Edge   Layer  Pins                                              Span (um)
+=====================  =====  =====  ================================================  ===================
+``imber_ecr``          west   M4     ``frag_*``, 562                                   y 1.068 to 381.804
+``imber_ecr``          east   M4     ``rebuilt_*``, 563                                y 1.068 to 381.804
+``imber_ecr``          south  M5     ``s_axi_*``, ``irq``, clocks, resets, scan, 158   x 1.068 to 272.268
+``rebuild_partition``  west   M4     ``in_*``, 541                                     y 0.540 to 75.612
+``rebuild_partition``  east   M4     ``out_*``, 563                                    y 0.540 to 75.612
+``rebuild_partition``  south  M5     clock, reset and scan, 11                         x 80.364 to 120.396
+=====================  =====  =====  ================================================  ===================
 
-===============  =====  =============  ======  ==================================
-Group            Edge   Clock          Budget  Ports
-===============  =====  =============  ======  ==================================
-fragment input   west   ``core_clk``   377 ps  ``frag_*``
-rebuilt output   east   ``core_clk``   470 ps  ``rebuilt_*``
-AXI4-Lite        south  ``ctrl_clk``   943 ps  ``s_axi_*``, ``irq``
-resets           south  own clock      377 ps  ``core_rst_n``, ``ctrl_rst_n``
-===============  =====  =============  ======  ==================================
+The top routes signals on M1 to M7 and its supply mesh on M8 and M9, so no
+layer over the block is free for chip routing.
 
-In the shift mode every port, the scan ports included, has a budget of 4,000 ps
-(Imber-ECR constraints, section 4).
+4. Partition abstract
+=====================
 
-``frag_ready`` and ``rebuilt_valid`` are driven from registers, and so are the
-AXI4-Lite ready, valid and response outputs and ``irq``.
+4.1 LEF
+-------
 
-5. Power
-========
+The top reads the partition through its LEF, a ``CLASS BLOCK`` macro of the
+outline above. Its obstructions are listed by layer in the following table.
 
-The block has one supply, ``VDD``, and one ground, ``VSS``. Its grid ends in a
-mesh on M8 and M9, fed at bump positions on M9 that are fixed in the top
-floorplan. Signals use M1 to M7 and the mesh M8 and M9, so no layer over the
-block is free for chip routing. The partitions' supply pins are on M6 and are
-joined inside the block by M7 straps.
+===============================================  =====================
+Layers                                           Obstruction
+===============================================  =====================
+M1 to M6                                         whole outline
+LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP (implants)  whole outline
+M7 and above                                     none
+===============================================  =====================
 
-The static drop inside the block is at most 3% of the supply, of which 2.0% is
-in the top and 1.0% in the partitions. The drop of the chip's grid up to the
-bumps comes on top of that. The memory macros are taken at 4 mW for each
-``fakeregfile_64x64`` and 2 mW for each ``fakeram7_256x32``, 262 mW in all
-(estimate). The power of the cells is measured on the testbench workload at the
+The top can therefore route over a partition on M7, and its M7 supply straps
+cross every partition. Note that the obstructions reach y = 76.163 um, 0.023 um
+above the outline, so a check that takes a block's extent from its
+obstructions sees the partition that much taller.
+
+``VDD`` and ``VSS`` are pins on M6. Each net has 14 stripes, 0.288 um wide,
+across the whole width at a pitch of 5.4 um (``VDD`` from y = 2.130 um). Each
+``VSS`` stripe lies 0.096 um below a ``VDD`` stripe. The top's vertical M7
+straps cross the stripes and are joined to them by vias at every crossing.
+
+The global router of the flow blocks the highest routing layer over any block
+whose obstructions reach the layer below it. With the partition's obstructions
+on M6, a top whose highest layer is M7 loses M7 over every partition at global
+route, although the detailed router can use it. An integrator in that case must
+give the global router one more layer with no capacity. The top's flow does so
+with ``route(empty_layer)`` M8 in ``flow/blocks/imber_ecr/setup.tcl`` and fails
+if any route guide uses M8. With it, the M7 capacity over one partition went
+from 0 free tracks to 86,196 free track-gcells, and the M7 resources of the
+whole top from 927,907 to 1,445,209 (run R17).
+
+4.2 Clock insertion in the Liberty views
+----------------------------------------
+
+Each Liberty view carries a ``min_clock_tree_path`` and a
+``max_clock_tree_path`` arc on ``core_clk``. They are compared in the
+following table with the latency measured on the hand-off netlist and SPEF
+(rise, ps). "Routed" is the partition's own figure, with the SDC's
+``BUFx4_ASAP7_75t_R`` driver on the clock port and the 5% derate.
+
+========  ====================  ========================  ========================
+Corner    Liberty arcs          Pin to sinks, 5% derate   Routed (R12)
+          min / max             early / late              early / late
+========  ====================  ========================  ========================
+slow      128.7 / 258.4         122.3 / 271.3             148.0 / 302.2
+typical   103.6 / 206.0         98.4 / 216.3              113.7 / 234.5
+fast      91.5 / 179.5          86.9 / 188.5              96.9 / 200.2
+========  ====================  ========================  ========================
+
+The arcs are exactly the latency from the clock pin to the earliest and the
+latest sink with an ideal edge at the pin and no derate. The routed figure
+adds the port driver, which reaches the first tree buffers 24 to 28 ps after
+the edge at the slow corner with a slew of about 60 ps, and the derate. The
+arcs are single values, so they do not follow the slew that the top delivers
+to the pin, which changes the latency by about 1 ps at that slew. Measured
+from the pin with the derate, the partition takes 271.3 ps at the slow corner
+against its 250 ps share.
+
+5. Supply
+=========
+
+5.1 Grids
+---------
+
+The grid layers of each level are listed in the following table. Widths and
+pitches are in um.
+
+=====================  ========  =====  =====  ======================================================
+Level                  Layers    Width  Pitch  Use
+=====================  ========  =====  =====  ======================================================
+``rebuild_partition``  M1, M2    0.018  0.54   cell rails
+``rebuild_partition``  M5        0.12   5.4    straps
+``rebuild_partition``  M6        0.288  5.4    straps and supply pins
+``imber_ecr``          M1, M2    0.018  0.54   cell rails in the strips
+``imber_ecr``          M5, M6    0.12,  5.4    straps in the strips, stopped 0.5 um short of each
+                                 0.288         partition
+``imber_ecr``          M7        0.544  5.4    straps over the whole die, joined to the partitions'
+                                               M6 pins
+``imber_ecr``          M8, M9    1.6    8.0    mesh, fed at the bumps
+=====================  ========  =====  =====  ======================================================
+
+5.2 Bumps
+---------
+
+The top has no supply pins. It is fed by 54 bumps on M9, in 6 columns and 9
+rows at a pitch of 40 um, with the first bump centred at (36.674, 31.430) um
+from the die origin. A bump is ``VDD`` where its row and column numbers add to
+an even number and ``VSS`` otherwise, 27 of each. Each bump has a pad of 16 um
+and feeds the M9 straps of its net under the pad. The static drop check takes
+it as 8 points on each of those two straps, 432 points a net, which ``make
+power-sources`` writes into ``signoff/imber_ecr.power.toml`` from the top's
+floorplan. The chip's bumps must stand at these positions, or the drop figures
+below no longer apply.
+
+5.3 Static drop
+---------------
+
+The limit of 3% per rail is shared between the levels, because their drops
+add. The drop of the chip's grid up to the bumps comes on top of it. The shares
+and the latest figures are given in the following table, at the 0.70 V of the
 typical corner.
 
-6. Scan
+=====================  =====  ======  ==================================  ==============================  =====
+Level                  Share  Drop    Path                                Measured                        Run
+=====================  =====  ======  ==================================  ==============================  =====
+``imber_ecr``          2.0%   14 mV   bumps to the partitions' M6 pins    ``VDD`` 1.59%, ``VSS`` 10.56%   R15
+                                      and to the top's own cells          (73.9 mV)
+``rebuild_partition``  1.0%   7 mV    M6 supply pins to every cell and    ``VDD`` 2.20% (15.4 mV),        R13
+                                      macro                               ``VSS`` 2.19%
+=====================  =====  ======  ==================================  ==============================  =====
+
+6. Clocks
+=========
+
+6.1 Entry points
+----------------
+
+The clock pins are listed in the following table. Positions are the pin
+centres along the south edge.
+
+=====================  ============  =================  ==========  =====
+Level                  Clock         Place              x (um)      Layer
+=====================  ============  =================  ==========  =====
+``imber_ecr``          ``core_clk``  south, middle      136.668     M5
+``imber_ecr``          ``ctrl_clk``  south, west end    1.068       M5
+``rebuild_partition``  ``core_clk``  south, middle      100.380     M5
+=====================  ============  =================  ==========  =====
+
+Both top-level clocks must come from one source through the chip divider, and
+the chip's tree must keep each rising edge of ``ctrl_clk`` aligned with every
+second rising edge of ``core_clk`` at the two pins, because the block times the
+paths between them as synchronous.
+
+6.2 Insertion delay and skew at the ports
+-----------------------------------------
+
+The port budgets of section 7 are counted from the mean clock arrival at the
+registers behind the ports. That arrival and the largest offset of a port
+register from it are given in the following table (sign-off run R15).
+
+============  =======  =========  ===================  ======================
+Clock         Corner   Mean (ps)  Largest offset (ps)  Sign-off limit (ps)
+============  =======  =========  ===================  ======================
+``core_clk``  slow     614.1      136.0                47.2
+``core_clk``  typical  532.5      129.0                47.2
+``core_clk``  fast     492.2      125.9                47.2
+``ctrl_clk``  slow     396.0      9.5                  94.3
+``ctrl_clk``  typical  314.0      5.5                  94.3
+``ctrl_clk``  fast     270.1      3.8                  94.3
+============  =======  =========  ===================  ======================
+
+To every flop and macro, partitions included, ``core_clk`` takes up to
+998.7 ps at the slow corner with a skew of 388.1 ps, against 595 ps and
+100 ps, and ``ctrl_clk`` up to 440.9 ps with 27.4 ps (``check-insertion``,
+R15). Note that the ``ctrl_clk`` port registers are clocked 218 ps ahead of
+the ``core_clk`` port registers at the slow corner, although the
+specification builds both trees to the same insertion delay.
+
+The fragment input comes from the adjacent data mover and the rebuilt output
+goes to the distant host DMA, and both exchange their streams with the block
+without retiming. Each budget is the part of the cycle left to the outside, so
+the data mover's launch registers and the host DMA's capture registers must be
+clocked at the block's mean arrival. A neighbour register clocked later than
+that mean takes the difference from an input budget (377 ps on ``frag_*``) and
+adds it to an output budget (470 ps on ``rebuilt_*``), and an earlier one does
+the reverse, while the hold margin moves the other way. The chip must balance
+the data mover and the host DMA to the ``core_clk`` figures above, and the
+AXI4-Lite master to the ``ctrl_clk`` figures. These figures move with every
+change of the block's tree, so the chip must take them from the delivered run.
+
+6.3 Partition clock pin
+-----------------------
+
+The top delivers ``core_clk`` to the middle of each partition's south edge. Of
+the 595 ps insertion delay, 300 ps are allowed from the top's port to a
+partition pin and 250 ps from the pin to every sink inside. The port to pin
+delay is 720.7 ps at the slow corner (R15), because the trunk detours round the
+partition column, and the partition takes 302.2 ps as routed (R12), or
+271.3 ps from its pin (section 4.2).
+
+7. Port budgets
+===============
+
+A budget is the delay that the outside takes before an input or after an
+output, counted from the mean clock arrival of section 6.2. Every minimum delay
+is 0. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output carries
+4 fF. The budgets of both levels are listed in the following table, and their
+derivation is given in the Imber-ECR constraints, sections 4 and 5.
+
+=====================  =========================================================  ========  =========  ==========
+Level                  Ports                                                      Clock     func (ps)  shift (ps)
+=====================  =========================================================  ========  =========  ==========
+``imber_ecr``          ``frag_*``                                                 core      377        4,000
+``imber_ecr``          ``rebuilt_*``                                              core      470        4,000
+``imber_ecr``          ``core_rst_n``, ``scan_en``, ``scan_in[17:0]``,            core      377        4,000
+                       ``scan_out[17:0]``
+``imber_ecr``          ``s_axi_*``, ``irq``                                       ctrl      943        4,000
+``imber_ecr``          ``ctrl_rst_n``, ``scan_in[19:18]``, ``scan_out[19:18]``    ctrl      377        4,000
+``rebuild_partition``  ``in_valid``, ``in_data``, ``in_line``, ``in_last``,       core      377        4,500
+                       ``in_tag``, ``in_error``
+``rebuild_partition``  ``in_coef``                                                core      650        4,500
+``rebuild_partition``  ``in_ready``                                               core      566        4,500
+``rebuild_partition``  ``out_valid``, ``out_data``, ``out_line``, ``out_crc``,    core      620        4,500
+                       ``out_tag``
+``rebuild_partition``  ``out_ready``                                              core      520        4,500
+``rebuild_partition``  ``core_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``     core      720        4,500
+=====================  =========================================================  ========  =========  ==========
+
+8. Resets
+=========
+
+The chip must drive the two resets as listed in the following table. The
+minimum lengths are those of the Imber-ECR interface, section 5.1.
+
+================  ============  =====================  =====================================
+Port              Clock         Minimum length         Registered inside
+================  ============  =====================  =====================================
+``core_rst_n``    ``core_clk``  8 ``core_clk`` cycles  twice, once at the top beside each
+                                                       partition and once in the partition
+``ctrl_rst_n``    ``ctrl_clk``  8 ``ctrl_clk`` cycles  once
+================  ============  =====================  =====================================
+
+Both resets are active low and are sampled by their own clock within the
+377 ps budget of section 7, so each must come from a reset synchronizer on the
+same clock. No flop of the block has an asynchronous reset, so both clocks
+must run while either reset is low. The resets can be asserted and released
+in any order, and both must be applied at power-up.
+
+9. Scan
 =======
 
-The scan ports are listed in the following table.
+The block has 20 chains, each within one clock domain. ``scan_in[i]`` and
+``scan_out[i]`` stand on the south edge, and chain 4p+c runs through chain c of
+``u_partition<p>``. The chains are listed in the following table. The lengths
+are those of the flow's stitching, and the output polarity is that found by the
+scan flush of the final netlists (``check-scan``, R15), which passed on all 20
+chains. The kit's scan flop has only an inverting output, so a chain with an
+odd number of inversions returns its data inverted.
 
-====================  ===  =====  ===================================================
-Port                  Dir  Width  Function
-====================  ===  =====  ===================================================
-``scan_en``           in   1      shift enable, low in func, high in shift
-``scan_in``           in   20     chain inputs
-``scan_out``          out  20     chain outputs
-====================  ===  =====  ===================================================
+==================================  ============  =======================  ==============  ========
+Chains                              Clock         Through                  Length (flops)  Output
+==================================  ============  =======================  ==============  ========
+0 to 2, 4 to 6, 8 to 10, 12 to 14   ``core_clk``  partition chains 0 to 2  990             true
+3, 7, 11, 15                        ``core_clk``  partition chain 3        991             inverted
+16, 17                              ``core_clk``  top                      4,020           true
+18                                  ``ctrl_clk``  top                      1,731           inverted
+19                                  ``ctrl_clk``  top                      1,732           true
+==================================  ============  =======================  ==============  ========
 
-Chains 0 to 15 run through the partitions, four in each, chains 16 and 17
-through the top's ``core_clk`` flops and chains 18 and 19 through its
-``ctrl_clk`` flops. Each chain stays within one clock domain. The kit's scan
-flop has only an inverting output, so a chain may invert its data, and the
-length and polarity of each chain are those of the hand-off netlist. Every
-clock gate is enabled by ``scan_en``, so all flops shift.
+The block holds 27,347 scan flops, 3,961 in each partition and 11,503 at the
+top. In the shift mode both clocks run at 10 ns with ``scan_en`` high, and a
+full load of the longest chain takes 4,020 cycles. Every clock gate (715 at
+the top and 12 in each partition) takes ``scan_en`` as its test enable, so
+every flop shifts.
+
+10. Known misses
+================
+
+The misses that stand in ``signoff/pending`` are listed in the following
+table, each with the run that measured it. A later run replaces the figure of
+its row.
+
+=====================  ===========================  ==================================================  ==============  ========
+Level                  Check                        Figure                                              Target          Run
+=====================  ===========================  ==================================================  ==============  ========
+``rebuild_partition``  hold at FF                   -2.2 ps on one endpoint, func and shift             0               R13
+``rebuild_partition``  clock-pin slew at TT         114 ps on 51 of 3,961 pins                          60 ps           R13
+``rebuild_partition``  static drop                  2.20% on ``VDD``, 2.19% on ``VSS``                  1.0%            R13
+``rebuild_partition``  insertion delay              302.2 ps at SS                                      250 ps          R12
+``rebuild_partition``  stage margins                +2.5 ps after the tree, -6.2 ps routed              +40 ps, 0       R12
+``rebuild_partition``  correlation                  45 of 1,000 endpoints outside 30 ps, mean -7.2 ps   30, 10 ps       R12
+``imber_ecr``          setup at SS                  -379.1 ps, 674 of 26,030 endpoints                  0               R15
+``imber_ecr``          hold at FF                   -290.8 ps, 3,009 endpoints                          0               R15
+``imber_ecr``          pulse width at SS            -52.3 ps on 11 clock pins                           0               R15
+``imber_ecr``          port skew of ``core_clk``    136.0 ps at SS, 779 of 1,907 port registers         47.2 ps         R15
+``imber_ecr``          clock-pin slew at TT         444.6 ps on 24 pins                                 60 ps           R15
+``imber_ecr``          slew                         1.66 ns at SS on 1,085 pins, the scan enable of     0.32 ns         R15
+                                                    the clock gate copies
+``imber_ecr``          capacitance                  52.3 fF on 5 flop outputs                           46.1 fF         R15
+``imber_ecr``          static drop                  10.56% on ``VSS``, 73.9 mV                          2.0%            R15
+``imber_ecr``          DRC                          111 width and 10 bend markers on the double-width   0               R15
+                                                    clock wires
+``imber_ecr``          routing                      32 markers, 30 of them on the double-width clock    0               R15
+                                                    wires
+``imber_ecr``          levels                       the partition GDS that the top reads has no         a run of its    R15
+                                                    sign-off run of its own                             own
+both                   flat timing                  func setup -633.5 ps at SS, hold -290.8 ps at FF,   0               R15
+                                                    shift hold -287.7 ps at FF
+both                   insertion delay and skew     ``core_clk`` 998.7 ps and 388.1 ps at SS            595, 100 ps     R15
+``imber_ecr``          port to partition pin        720.7 ps at SS                                      300 ps          R15
+``imber_ecr``          stage margins                +33.1 ps placed (R14), -110.1 ps after the tree,    +85, +40 ps, 0  R14, R15
+                                                    -385.4 ps routed
+``imber_ecr``          correlation                  640 of 1,000 endpoints outside 30 ps, mean          30, 10 ps       R15
+                                                    +52.4 ps
+=====================  ===========================  ==================================================  ==============  ========
+
+The top's misses follow mostly from the clock trunk and tap wires, which
+detoured round the partition column in R15 because global routing counted M7
+over the partitions as blocked (section 4.1).

@@ -770,7 +770,132 @@ and passes its 72 checks. The floorplan and scan target check is
 a target that runs it on a bad input, on which it must fail. The runs are listed
 in the Imber-ECR run records.
 
-13. RTL freeze
+13. Technology set-up
+=====================
+
+13.1 Inputs from the kit
+------------------------
+
+``make tech`` runs ``flow/tech/make_tech.tcl`` in OpenROAD. The script reads
+the ASAP7 platform installed with the flow scripts
+(``$FLOW_HOME/platforms/asap7``) and writes ``build/tech/tech.tcl``, which
+every OpenROAD stage and the project's own checks source, and
+``build/tech/yosys.tcl`` for synthesis. Both are written again when the script,
+the platform's ``setRC.tcl`` or its ``config.mk`` changes. The script stops on
+a kit file that is missing, on a cell that the slow-corner Liberty or the cell
+LEFs do not hold, and on any line of ``setRC.tcl`` other than a
+``set_layer_rc`` or ``set_wire_rc`` command.
+
+The files and figures taken from the kit are listed in the following table,
+with the entries that carry them.
+
+=====================  =================================================  ===========================================
+Item                   Taken from the kit                                 Written as
+=====================  =================================================  ===========================================
+standard-cell Liberty  NLDM files of the AO, INVBUF, OA, SIMPLE and SEQ   ``tech(libs,slow)``, ``tech(libs,typical)``,
+                       groups in LVT, RVT and SLVT, 15 for each corner    ``tech(libs,fast)``, and ``synth(libs)``
+                                                                          with the slow files
+memory Liberty         ``fakeregfile_64x64`` and ``fakeram7_256x32``,     the same lists, ``tech(typical_only)``,
+                       typical views, read at every corner                ``synth(macro_libs)``
+LEF                    technology LEF, the cell LEF of each flavour,      ``tech(tech_lef)``, ``tech(cell_lefs)``,
+                       the two memory LEFs                                ``tech(macro_lefs)``
+GDS                    the cell GDS of each flavour                       ``tech(cell_gds)``
+parasitics             the layer and wire R and C lines of                ``tech(rc)``
+                       ``setRC.tcl``, unchanged
+synthesis              the platform's load of 3.898 fF and the flow       ``synth(load_ff)``, ``synth(lcu_map)``
+                       scripts' Kogge-Stone adder map
+=====================  =================================================  ===========================================
+
+The corners are slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C) and fast
+(FF, 0.77 V, 0 C), as the Liberty files state, and the slow-corner libraries
+hold 606 cells. In the installed kit the fast RVT SIMPLE file that the script
+names (date 211120) is a link to a later release (250407), whose XOR, XNOR and
+half-adder cells carry a non-unate arc that the slow file lacks. OpenSTA
+reports each of these arcs (STA-1111) and times the arcs that the slow cell
+has.
+
+13.2 Removals and limits
+------------------------
+
+Beyond those inputs, each entry of the set-up removes cells or layers from
+what the kit ships, or limits a step of the flow to a list. Each item is compared in the
+following table with the kit and with the platform's own setting.
+
+=====================  ===================================  ============================================  ==================================
+Item                   Kit or platform                      Set-up                                        Effect
+=====================  ===================================  ============================================  ==================================
+cell flavours          LVT, RVT, SLVT and SRAM cells,       LVT, RVT and SLVT, with flops, ties, taps     SRAM cells and multi-bit flops
+                       multi-bit flop libraries             and the port buffer in LVT                    removed
+don't-use              4 patterns, 243 of the 606           the same 4 and 6 more (``DFFHQx4``,           36 more cells barred, 327 left,
+                       slow-corner cells                    ``DFFLQx4``, ``DFFLQN*``, ``DFFASRHQNx1``,    with ``DFFHQNx1`` to ``x3`` the
+                                                            ``DHLx*``, ``DLLx*``), 279 cells              only plain flops
+synthesis flops        SEQ library of each flavour          the LVT SEQ library (``synth(flop_lib)``)     limited to one library
+clock tree buffers     any buffer                           ``BUFx4``, ``BUFx8``, ``BUFx12f`` and         limited, the tree builder's only
+                                                            ``BUFx16f`` in SLVT                           buffers
+                                                            (``tech(clock_buffers)``)
+clock gate             every ICG barred                     ``ICGx1_ASAP7_75t_R`` (``tech(clock_gate)``)  one cell, placed by the
+                                                                                                          ``clock_gate`` wrapper
+hold-fix buffers       any buffer not barred                ``BUFx2`` and ``BUFx3`` in RVT, ``BUFx2`` in  limited, every other buffer barred
+                                                            LVT (``tech(hold_buffers)``)                  during hold repair
+scan twins             none                                 ``DFFHQNx1`` to ``x3`` mapped to ``SDFHx1``   a mapping inside the kept cells
+                                                            to ``x3`` of the same flavour
+single cells           primary flavour                      ``BUFx4`` port buffer, ``TIEHIx1``,           one cell each, fillers and decaps
+                                                            ``TIELOx1``, ``TAPCELL`` in LVT, fillers and  of the kept flavours
+                                                            decaps of each flavour
+signal layers          M2 to M7                             partition M2 to M6, top M2 to M7              one layer fewer in the partition
+clock layers           M4 to M7                             partition M4 to M6, top M4 to M7              one layer fewer in the partition
+route capacity         25% held back on M2 to M7            25% held back on the block's signal layers    the same
+parasitics             ``setRC.tcl``                        the same lines                                the same
+=====================  ===================================  ============================================  ==================================
+
+Three points do not follow from the table alone. First, the platform's default
+selects RVT alone, and the set-up reads LVT and SLVT besides. This stays within
+what the kit ships, and the SLVT share is held by its own target (at most 35%
+of cells, ``check-shares``). Second, the don't-use list only keeps the resizer
+and the tree builder from choosing a cell, and the flow's own commands still
+place the cells that they name. Scan twins are swapped in at the floorplan, the
+RTL places ``ICGx1`` through its wrapper, and the top's tree script swaps each
+clock gate for an ``ICGx4_ASAP7_75t_SL``, a cell that the set-up does not list.
+Third, the top's global route names M8 with no capacity
+(``route(empty_layer)``), so that M7 stays open over the partitions. The stage
+fails if any route guide uses M8, and it sets the block's limits back before
+repair and detailed routing.
+
+``tech(clock_inverters)`` (``CKINVDCx8``, ``x12`` and ``x16`` in SLVT) is
+written, but no stage reads it yet.
+
+13.3 Fitted layer R and C
+-------------------------
+
+``flow/tech/layer_rc.tcl`` holds the per-layer R and C that ``make fit-rc``
+(``scripts/fit_layer_rc.py``) fitted to OpenRCX extraction of 8,456 routed nets
+of the partition's final database of run R12. ``make_tech.tcl`` does not read
+it yet, so ``tech(rc)`` carries the platform's values, and only the scratch
+trial R16 has used the fit. The fitted values are compared with the platform's
+in the following table (R in ohm/um, C in fF/um).
+
+===========  ==========  ==========  ==========  ==========  =========
+Layer        R platform  R fitted    C platform  C fitted    RC change
+===========  ==========  ==========  ==========  ==========  =========
+M2           46.2        30.6        0.185       0.178       -36%
+M3           36.3        31.8        0.154       0.172       -2%
+M4           20.3        18.2        0.189       0.178       -16%
+M5           19.3        19.2        0.172       0.188       +9%
+M6           11.9        12.0        0.176       0.172       -2%
+signal wire  32.3        23.3        0.173       0.176       -27%
+clock wire   51.4        25.3        0.145       0.177       -40%
+===========  ==========  ==========  ==========  ==========  =========
+
+M1 and M7 carry no routed wire in the partition and keep the platform's
+values, and so do the vias. The fit is not a tightening in the sense of
+section 13.2. It moves the estimate toward extraction, and it lowers the
+resistance of M2 to M4 and of both default wires, so the estimated delay on
+those layers falls. Once it is read, the rule that the set-up only removes or
+tightens holds for this item only through the correlation target (estimated
+slack within 30 ps of extracted slack on the 1,000 worst setup endpoints, mean
+offset under 10 ps), which ``check-correlation`` measures.
+
+14. RTL freeze
 ==============
 
 The RTL is frozen at commit ``87b5fe0``, the last commit that changed the

@@ -43,8 +43,8 @@ SDC      ``NAME.func.sdc``, ``NAME.shift.sdc``            copies of ``constraint
 
 The LEF and Liberty views are written from the stage named by
 ``ABSTRACT_SOURCE`` (``6_final`` unless set). The SDC files take the mean clock
-arrival at the port registers from the layout, through the sign-off command's
-SDC helper (``at_mean_arrival``). A timing tool without that helper must be
+arrival at the port registers from the layout, through the SDC helper of the
+sign-off command (``at_mean_arrival``). A timing tool without that helper must be
 given the figures of section 6.2 as fixed clock latency for the port budgets.
 
 2.2 Source of each view
@@ -96,8 +96,7 @@ die edge. The four partitions stand in one column in orientation N, at
 x = 41.904 um, with ``u_partition3`` at y = 41.088 um and each next instance
 88.128 um higher, so the channels between them are 11.988 um.
 
-Every signal pin lies on the edge of its side, on the layer given in the
-following table. Neither level has a pin on its north edge, and the top has no
+The signal pins stand on the edges and layers given in the following table. Neither level has a pin on its north edge, and the top has no
 supply pin (section 5).
 
 =====================  =====  =====  ================================================  ===================
@@ -211,7 +210,7 @@ an even number and ``VSS`` otherwise, 27 of each. Each bump has a pad of 16 um
 and feeds the M9 straps of its net under the pad. The static drop check takes
 it as 8 points on each of those two straps, 432 points a net, which ``make
 power-sources`` writes into ``signoff/imber_ecr.power.toml`` from the top's
-floorplan. The chip's bumps must stand at these positions, or the drop figures
+floorplan. The bumps of the chip must stand at these positions, or the drop figures
 below no longer apply.
 
 5.3 Static drop
@@ -249,7 +248,7 @@ Level                  Clock         Place              x (um)      Layer
 =====================  ============  =================  ==========  =====
 
 Both top-level clocks must come from one source through the chip divider, and
-the chip's tree must keep each rising edge of ``ctrl_clk`` aligned with every
+the clock tree of the chip must keep each rising edge of ``ctrl_clk`` aligned with every
 second rising edge of ``core_clk`` at the two pins, because the block times the
 paths between them as synchronous.
 
@@ -281,8 +280,8 @@ specification builds both trees to the same insertion delay.
 The fragment input comes from the adjacent data mover and the rebuilt output
 goes to the distant host DMA, and both exchange their streams with the block
 without retiming. Each budget is the part of the cycle left to the outside, so
-the data mover's launch registers and the host DMA's capture registers must be
-clocked at the block's mean arrival. A neighbour register clocked later than
+the launch registers of the data mover and the capture registers of the host
+DMA must be clocked at the mean arrival of the block. A neighbour register clocked later than
 that mean takes the difference from an input budget (377 ps on ``frag_*``) and
 adds it to an output budget (470 ps on ``rebuilt_*``), and an earlier one does
 the reverse, while the hold margin moves the other way. The chip must balance
@@ -390,7 +389,7 @@ Level                  Check                        Figure                      
 ``rebuild_partition``  static drop                  2.20% on ``VDD``, 2.19% on ``VSS``                  1.0%            R13
 ``rebuild_partition``  insertion delay              302.2 ps at SS                                      250 ps          R12
 ``rebuild_partition``  stage margins                +2.5 ps after the tree, -6.2 ps routed              +40 ps, 0       R12
-``rebuild_partition``  correlation                  45 of 1,000 endpoints outside 30 ps, mean -7.2 ps   30, 10 ps       R12
+``rebuild_partition``  correlation                  45 of 1,000 endpoints outside 30 ps, mean -7.2 ps   0, 10 ps        R12
 ``imber_ecr``          setup at SS                  -379.1 ps, 674 of 26,030 endpoints                  0               R15
 ``imber_ecr``          hold at FF                   -290.8 ps, 3,009 endpoints                          0               R15
 ``imber_ecr``          pulse width at SS            -52.3 ps on 11 clock pins                           0               R15
@@ -412,10 +411,10 @@ both                   insertion delay and skew     ``core_clk`` 998.7 ps and 38
 ``imber_ecr``          port to partition pin        720.7 ps at SS                                      300 ps          R15
 ``imber_ecr``          stage margins                +33.1 ps placed (R14), -110.1 ps after the tree,    +85, +40 ps, 0  R14, R15
                                                     -385.4 ps routed
-``imber_ecr``          correlation                  640 of 1,000 endpoints outside 30 ps, mean          30, 10 ps       R15
+``imber_ecr``          correlation                  640 of 1,000 endpoints outside 30 ps, mean          0, 10 ps        R15
                                                     +52.4 ps
 =====================  ===========================  ==================================================  ==============  ========
 
-The top's misses follow mostly from the clock trunk and tap wires, which
+Most misses of the top follow from the clock trunk and tap wires, which
 detoured round the partition column in R15 because global routing counted M7
 over the partitions as blocked (section 4.1).

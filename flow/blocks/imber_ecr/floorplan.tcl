@@ -229,12 +229,15 @@ add_pdn_connect -grid top_grid -layers {M6 M7} -cut_pitch $grid(m7_cut_pitch)
 add_pdn_connect -grid top_grid -layers {M7 M8}
 add_pdn_connect -grid top_grid -layers {M8 M9} -cut_pitch $grid(m9_cut_pitch)
 
-# Each partition's M6 supply pins meet the M7 straps that cross it. The
-# strips' straps stop closer to a partition than its placement halo, so that
-# they still cross the first rail of each channel. With the full halo that
-# rail had no via and was fed from the strips at the channel ends only.
+# Each partition's M6 supply pins meet the M7 straps that cross it. Above
+# and below a partition the strips' straps stop closer than its placement
+# halo, so that they still cross the first rail of each channel; with the
+# full halo that rail had no via and was fed from the channel ends only. On
+# the pin sides the full halo stays: with 0.5 um the router climbed to M6 at
+# the east pins and shorted to the partition's supply stripes (R17).
 define_pdn_grid -name partition_grid -macro -cells [$partition_master getName] \
-  -voltage_domains CORE -halo [lrepeat 4 $grid(partition_halo)]
+  -voltage_domains CORE \
+  -halo [list $floorplan(halo) $grid(partition_halo) $floorplan(halo) $grid(partition_halo)]
 add_pdn_connect -grid partition_grid -layers {M6 M7} -cut_pitch $grid(m7_cut_pitch)
 
 define_pdn_grid -name coefficient_grid -macro -cells [$ram_master getName] \

@@ -62,7 +62,7 @@ set grid(m9_spacing)           1.6
 set grid(m9_pitch)             8.0
 set grid(m9_offset)            2.0
 
-# Straps of the strips stop this far from a partition
+# Straps of the strips stop this far above and below a partition
 set grid(partition_halo)       0.5
 
 # Via cut pitches that the deck accepts between M6 and M7 and between M8 and M9

@@ -33,6 +33,27 @@ if {[info exists route(empty_layer)]} {
     -clock  [join $tech(clock_layers,$block) -]
   set_global_routing_layer_adjustment $route(empty_layer) 1.0
 }
+
+# Inside the pin sides of each hard block the highest layer takes no global
+# route, so that no net climbs to it in a gcell over the block's edge pins,
+# where its via stack would land on the block's own wires (R17: 60 M6 shorts
+# at the partitions' east pins).
+if {[info exists route(pin_side_margin)]} {
+  set highest [lindex $tech(layers,$block) end]
+  set masters [hard_blocks $block]
+  set dbu     [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} {
+      continue
+    }
+    set box [$inst getBBox]
+    lassign [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]] x1 y1 x2 y2
+    set margin $route(pin_side_margin)
+    set_global_routing_region_adjustment [list $x1 $y1 [expr {$x1 + $margin}] $y2] -layer $highest -adjustment 1.0
+    set_global_routing_region_adjustment [list [expr {$x2 - $margin}] $y1 $x2 $y2] -layer $highest -adjustment 1.0
+  }
+}
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_grt_congestion.rpt -verbose
 if {[info exists route(empty_layer)]} {
   set empty_guides 0

@@ -100,3 +100,7 @@ set route(repair)              0
 # crossing net would detour round it (R15). M8 is given to the global router
 # with no capacity, which keeps M7 open over the partitions.
 set route(empty_layer)         M8
+
+# M7 takes no global route within this many um inside a partition's east and
+# west edges, where its pins stand 0.144 um apart on M4
+set route(pin_side_margin)     1.2

@@ -232,9 +232,8 @@ add_pdn_connect -grid top_grid -layers {M8 M9} -cut_pitch $grid(m9_cut_pitch)
 # Each partition's M6 supply pins meet the M7 straps that cross it. Above
 # and below a partition the strips' straps stop closer than its placement
 # halo, so that they still cross the first rail of each channel; with the
-# full halo that rail had no via and was fed from the channel ends only. On
-# the pin sides the full halo stays: with 0.5 um the router climbed to M6 at
-# the east pins and shorted to the partition's supply stripes (R17).
+# full halo that rail had no via and was fed from the channel ends only. The
+# pin sides keep the placement halo, as before.
 define_pdn_grid -name partition_grid -macro -cells [$partition_master getName] \
   -voltage_domains CORE \
   -halo [list $floorplan(halo) $grid(partition_halo) $floorplan(halo) $grid(partition_halo)]

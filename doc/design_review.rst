@@ -113,3 +113,115 @@ generator, the recovery rows, the four-way drain merge in 256 output cycles a
 set, and the data-path timing at the slow corner (accumulator SRAM into M about
 420 ps, coefficient SRAM into E2 about 500 ps, forwarding loop about 220 ps).
 These timing figures are hand estimates on typical-only SRAM models.
+
+5. Third review
+===============
+
+The third review covered the changes made to the plan before they are built
+in full. At the top level every clock gate becomes ICGx4 copies of at most 16
+clock pins each, placed at the centre of their pins and balanced to the mean
+clock arrival inside the partitions, and the trunk and long taps take a
+double-spacing rule. A buffer tree carries ``scan_en``, and every clock-gate
+enable of the top comes from a register. The strips' M5 and M6 straps stop
+0.5 um short of the partitions, and the top crosses the partitions on M7 only.
+In the partition the clock tree, the grid over the accumulator macros and the
+budgets of ``core_rst_n``, ``in_coef`` and ``out_ready`` change. The review
+worked from the requirements and the changed plan alone, without the RTL, the
+scripts or the runs. Cell delays, slews and pin capacitances were read from the
+kit's Liberty tables, and wire resistance and capacitance from the kit's
+per-layer figures, so every figure in this section is a hand estimate.
+
+The cases of the third review are listed in the following table. In the column
+"Where", SDC stands for the partition's functional constraints.
+
+=====  ======  ==========================================  ==========================================  =========  ======================  ======
+ID     Sev.    Failing case                                Fix                                         Where      Covered by              Status
+=====  ======  ==========================================  ==========================================  =========  ======================  ======
+DR-19  high    At 0.144 um on M4, the 563 east pins of     Output and input pins at 0.096 um, every    S 8.1      pin placement and       open
+               the partition need 81.1 um of edge and the  second M4 track, as the kit's macros place             floorplan check (CI),
+               540 west pins need 77.8 um. The edge is 70  theirs (54.0 um for the east side), or M4              partition global route
+               um in the plan and 74.2 um after the first  and M6 pins in turn at 0.144 um each. The
+               synthesis (515 slots), so 48 east and 25    1.2 um M7 keep-out stays.
+               west pins have no place.
+DR-20  high    ``out_ready`` is an input of                An input delay of 480 ps on ``out_ready``,  SDC        partition timing of     open
+               ``rebuild_partition``, so an output delay   which leaves 463 ps inside before the 28               ``out_ready`` paths,
+               on it ends no path. The paths from          ps uncertainty, checked against the egress             flat timing across the
+               ``out_ready`` into ``drain_control`` keep   side so that the two shares fit in 943 ps.             hierarchy
+               their old input delay or none, at SS and    If ``in_ready`` was meant, it takes the
+               FF, and only the flat check across the      output delay.
+               hierarchy sees them.
+DR-21  high    Rows are 0.27 um high and no keep-out is    The channel straps end at the spacing from  S 8        static IR drop and      open
+               set above or below a partition, so the      the partition outline (0.1 um is enough on             supply connection
+               outer rail of each channel's first row      M5 and M6), so that they cross the first               check of the top
+               lies within 0.27 um of the partition.       rail. Otherwise a placement blockage takes
+               Straps that stop 0.5 um away never cross    the two rows (0.54 um) next to each north
+               it, and it is fed only from the strips,     and south partition edge.
+               about 93 um away. A gate copy with 15.6 fF
+               of load (11.6 uA) at mid-row drops 15 mV
+               on the M1 and M2 rails, 2.1% against the
+               top's 2.0%, or 38 mV on M1 alone. A driver
+               placed beside a partition's clock pin, at
+               the middle of its south edge, falls in
+               that row.
+DR-22  high    Both banks are busy, so the first beat of   The pending beat is classified again at     S 6.1,     setup_race and          open
+               the next set of job J waits in the pending  the edge at which it opens, as a beat at    I 6.3      order_errors with a
+               opener, and the host claims J during the    the head would be (job valid, order rules,             claim, an abort and a
+               wait. Before the change the beat stays at   abort). A claim sees no open set during                ctrl reset during a
+               the head with no set open, the claim is     the wait. The pending register counts as               bank wait, input
+               granted, and the beat is later dropped as   an occupied buffer entry for                           buffer full
+               a beat of an invalid job. With the change   ``frag_ready``.
+               the waiting beat either counts as an open
+               set, and the claim is refused with SLVERR,
+               a change at the AXI4-Lite port, or it does
+               not, and the set opens on coefficients
+               under rewrite (the fault of R2-2, wrong
+               data without ``rebuilt_error``). An abort
+               or a ctrl reset during the wait meets the
+               same choice. The beat also leaves the
+               input buffer a cycle early, so
+               ``frag_ready`` can take one beat more than
+               before.
+DR-23  medium  Copies are bounded by pin count, but a      Copies are bounded by load, at most 22 fF   S 9        clock-pin slew check    open
+               macro clock pin is 25 fF against 0.48 fF    for an ICGx4. Each macro gets a clock                  at every corner,
+               for a scan flop. An ICGx4 copy with one     buffer of its own after its gate, a                    partition and top
+               macro pin and 2 fF of wire reaches 64 ps    BUFx16f or BUFx24 for its two pins (52 fF,             clock trees
+               at TT, and one with the ``rclk`` and        40 or 35 ps at TT).
+               ``wclk`` of a 64x64 macro reaches 118 ps,
+               against 60 ps. One leaf driver for the
+               four macro pins of a slice column (105 fF
+               with the 28 um between the banks) is at 63
+               ps at TT even as a BUFx24, and at 89 ps at
+               SS.
+=====  ======  ==========================================  ==========================================  =========  ======================  ======
+
+The review also worked the following cases through the changes, and they held.
+
+* A clock-gate enable from a register and two cells, buffered over about 300 um
+  to copies along the whole die height, arrives at about 680 ps at SS. It is
+  required at about 1,160 ps, which allows for the copy's clock about 70 ps
+  ahead of its flops, 69 ps of enable setup, 28 ps of uncertainty and 5% OCV.
+  Hold at the enable is met at FF, because the launching register is clocked
+  later than the gate.
+* A full copy of 16 scan flop clock pins (7.6 fF) with 47 to 60 um of wire
+  inside a 30 um half-perimeter carries 15.6 to 17.8 fF, which gives 39 to
+  44 ps at TT against 60 ps. The same copy is at 61 to 69 ps at SS, which
+  matters only if the limit is also applied at SS.
+* A copy adds about 65 ps at SS, so its tap reaches the gate at about 330 ps
+  for a sink at 398 ps. The 300 ps and 250 ps shares add up to 550 ps, within
+  the 595 ps cap.
+* The longest trunk stretch that cannot be buffered is one partition and a
+  channel, about 88 um of M7 (1.1 kOhm, 13 fF, about 7 ps). Double spacing at
+  the minimum width is legal. The kit's width table allows 1, 5, 9, 13 and 17
+  times the minimum width on M4 to M7, so three times is excluded as well as
+  the even multiples, and the choice of no wider wires stands.
+* The 10,400 flops of the top give at least 650 copies, 1.6% of 41,000 cells
+  even if all are SLVT, and about 200 um2 of ICGx4.
+* For ``core_rst_n`` at 620 ps, the top's side from a reset register in the
+  south strip to the south edge of ``u_partition0`` (about 290 um, buffered in
+  the channels, on M7 over the partitions) is about 490 ps, with the launch
+  clock up to 250 ps after the clock at the partition pin.
+* With ``scan_en`` constant in both modes, its tree of about 20,000 loads
+  settles within a few hundred picoseconds, well inside the 10 ns shift cycle
+  before a capture.
+* The two 1.2 um M7 keep-outs take 38 of about 2,890 M7 tracks over a
+  partition.

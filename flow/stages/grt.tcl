@@ -49,9 +49,15 @@ if {[info exists route(pin_side_margin)]} {
     set box [$inst getBBox]
     lassign [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
       [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]] x1 y1 x2 y2
-    set margin $route(pin_side_margin)
-    set_global_routing_region_adjustment [list $x1 $y1 [expr {$x1 + $margin}] $y2] -layer $highest -adjustment 1.0
-    set_global_routing_region_adjustment [list [expr {$x2 - $margin}] $y1 $x2 $y2] -layer $highest -adjustment 1.0
+    # The band reaches half a margin past the edge as well, so that the
+    # gcells across the edge lose all of their capacity, not only the part
+    # over the block
+    set inside  $route(pin_side_margin)
+    set outside [expr {$inside / 2.0}]
+    set_global_routing_region_adjustment [list [expr {$x1 - $outside}] $y1 [expr {$x1 + $inside}] $y2] \
+      -layer $highest -adjustment 1.0
+    set_global_routing_region_adjustment [list [expr {$x2 - $inside}] $y1 [expr {$x2 + $outside}] $y2] \
+      -layer $highest -adjustment 1.0
   }
 }
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_grt_congestion.rpt -verbose

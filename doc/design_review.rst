@@ -137,20 +137,20 @@ The cases of the third review are listed in the following table. In the column
 =====  ======  ==========================================  ==========================================  =========  ======================  ======
 ID     Sev.    Failing case                                Fix                                         Where      Covered by              Status
 =====  ======  ==========================================  ==========================================  =========  ======================  ======
-DR-19  high    At 0.144 um on M4, the 563 east pins of     Output and input pins at 0.096 um, every    S 8.1      pin placement and       open
+DR-19  high    At 0.144 um on M4, the 563 east pins of     Output and input pins at 0.096 um, every    S 8.1      pin placement and       done
                the partition need 81.1 um of edge and the  second M4 track, as the kit's macros place             floorplan check (CI),
                540 west pins need 77.8 um. The edge is 70  theirs (54.0 um for the east side), or M4              partition global route
                um in the plan and 74.2 um after the first  and M6 pins in turn at 0.144 um each. The
                synthesis (515 slots), so 48 east and 25    1.2 um M7 keep-out stays.
                west pins have no place.
-DR-20  high    ``out_ready`` is an input of                An input delay of 480 ps on ``out_ready``,  SDC        partition timing of     open
+DR-20  high    ``out_ready`` is an input of                An input delay of 480 ps on ``out_ready``,  SDC        partition timing of     done
                ``rebuild_partition``, so an output delay   which leaves 463 ps inside before the 28               ``out_ready`` paths,
                on it ends no path. The paths from          ps uncertainty, checked against the egress             flat timing across the
                ``out_ready`` into ``drain_control`` keep   side so that the two shares fit in 943 ps.             hierarchy
                their old input delay or none, at SS and    If ``in_ready`` was meant, it takes the
                FF, and only the flat check across the      output delay.
                hierarchy sees them.
-DR-21  high    Rows are 0.27 um high and no keep-out is    The channel straps end at the spacing from  S 8        static IR drop and      open
+DR-21  high    Rows are 0.27 um high and no keep-out is    The channel straps end at the spacing from  S 8        static IR drop and      done
                set above or below a partition, so the      the partition outline (0.1 um is enough on             supply connection
                outer rail of each channel's first row      M5 and M6), so that they cross the first               check of the top
                lies within 0.27 um of the partition.       rail. Otherwise a placement blockage takes
@@ -193,6 +193,18 @@ DR-23  medium  Copies are bounded by pin count, but a      Copies are bounded by
                ps at TT even as a BUFx24, and at 89 ps at
                SS.
 =====  ======  ==========================================  ==========================================  =========  ======================  ======
+
+Three findings rest on figures that the changed plan did not give, and the
+layout answers them. The partition's abstract (R12) places its M4 pins at
+0.096 and 0.144 um in turn, and every pin of each side lies within the
+76.14 um edge (DR-19). The partition's constraints give ``out_ready`` an
+input delay of 480 ps; the changed plan called it an output delay by mistake
+(DR-20). The rows keep the 1.0 um placement halo of the partitions, so the
+first rail of a channel stands at least 1.0 um from a partition, and on the
+floorplan of R17 every rail of the rows over the column has an M2-M3 via,
+against three rails without one when the straps stopped at the halo (DR-21).
+DR-22 and DR-23 stay open until the bench and the clock-pin slew of the
+routed levels cover them.
 
 The review also worked the following cases through the changes, and they held.
 

@@ -576,6 +576,10 @@ signal pins, 832 pins on M4. The 541 ``in_*`` pins stand on the west edge and th
 middle of the south edge, with ``core_rst_n`` and the scan ports beside it. The
 supply pins are on M6.
 
+The partition is built at 200.772 x 76.140 um (15,287 um2), and the limits fix
+its outline at RTL freeze as at most 15,300 um2. The pins stand on M4 at
+0.096 and 0.144 um in turn.
+
 8.2 Top level
 -------------
 
@@ -609,6 +613,10 @@ that reads it when a job is validated. The strips are sized by the outline and
 the pins, not by cell area. They hold about 32,000 um2 for the top's cells and
 macros, several times what these need. The channels carry the clock branches and
 the reset and scan nets to the partitions' south edges.
+
+The die is built at 273.348 x 382.860 um (104,654 um2), with the partition
+column at x = 41.904 um, and the limits fix its outline at RTL freeze as at
+most 104,700 um2.
 
 9. Clock tree
 =============
@@ -835,6 +843,8 @@ clock tree buffers     any buffer                           ``BUFx4``, ``BUFx8``
                                                             (``tech(clock_buffers)``)
 clock gate             every ICG barred                     ``ICGx1_ASAP7_75t_R`` (``tech(clock_gate)``)  one cell, placed by the
                                                                                                           ``clock_gate`` wrapper
+clock gate copies      every ICG barred                     ``ICGx4_ASAP7_75t_SL``                        one cell, placed by the top's
+                                                            (``tech(clock_gate_copy)``)                   tree script
 hold-fix buffers       any buffer not barred                ``BUFx2`` and ``BUFx3`` in RVT, ``BUFx2`` in  limited, every other buffer barred
                                                             LVT (``tech(hold_buffers)``)                  during hold repair
 scan twins             none                                 ``DFFHQNx1`` to ``x3`` mapped to ``SDFHx1``   a mapping inside the kept cells
@@ -855,7 +865,7 @@ of cells, ``check-shares``). Second, the don't-use list only keeps the resizer
 and the tree builder from choosing a cell, and the flow's own commands still
 place the cells that they name. Scan twins are swapped in at the floorplan, the
 RTL places ``ICGx1`` through its wrapper, and the top's tree script swaps each
-clock gate for an ``ICGx4_ASAP7_75t_SL``, a cell that the set-up does not list.
+clock gate for the set-up's ``ICGx4_ASAP7_75t_SL`` and copies it.
 Third, the top's global route names M8 with no capacity
 (``route(empty_layer)``), so that M7 stays open over the partitions. The stage
 fails if any route guide uses M8, and it sets the block's limits back before

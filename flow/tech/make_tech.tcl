@@ -131,6 +131,10 @@ set clock_buffers   [require_cells [lmap drive {4 8 12f 16f} {format BUFx%s_ASAP
 set clock_inverters [require_cells [lmap drive {8 12 16} {format CKINVDCx%s_ASAP7_75t_SL $drive}]]
 set clock_gate      [require_cells ICGx1_ASAP7_75t_R]
 
+# The top's tree copies each gate into ICGx4s, strong enough to drive a
+# cluster of registers without a tree of their own
+set clock_gate_copy [require_cells ICGx4_ASAP7_75t_SL]
+
 # RVT delay for hold fixing, so each buffer buys more delay for its area.
 set hold_buffers    [require_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_L}]
 
@@ -238,6 +242,7 @@ put_list  $channel dont_use        $dont_use
 put_value $channel clock_buffers   $clock_buffers
 put_value $channel clock_inverters $clock_inverters
 put_value $channel clock_gate      $clock_gate
+put_value $channel clock_gate_copy $clock_gate_copy
 put_value $channel hold_buffers    $hold_buffers
 put_value $channel port_buffer     $port_buffer
 put_value $channel tie_high        [list $tie_high H]

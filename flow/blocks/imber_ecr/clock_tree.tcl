@@ -28,7 +28,7 @@ set ctrl_net  [$ctrl_port getNet]
 # clocked its far register 160 ps after the mean.
 set gate_cluster 16
 set gate_span    30.0
-set gate_cell    ICGx4_ASAP7_75t_SL
+set gate_cell    $tech(clock_gate_copy)
 set gate_copies  0
 foreach net [list $core_net $ctrl_net] {
   incr gate_copies [clock_clone_gates $net $gate_cluster $gate_cell $gate_span]

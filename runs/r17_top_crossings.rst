@@ -1,0 +1,134 @@
+==========================================
+R17: top routing over the partitions
+==========================================
+
+The top was run again from its floorplan to global route on the frozen RTL
+and the partition views of R12, on a separate checkout of the flow of commit
+``f42f038`` (6 threads). Detailed routing and the final stage followed on the
+same database. The run judged four
+fixes for the R15 misses whose cause lies outside the RTL.
+
+1. M7 over the partitions
+=========================
+
+Global routing in R15 counted 927,907 M7 resources against 2,240,000 with the
+partitions taken out, so every trunk, tap and strip-to-strip wire detoured
+round the column. The partition's abstract has no M7 shape: its obstructions
+cover M1 to M6 and the implant layers. The global router extends the
+obstructions of a macro to the highest routing layer whenever they reach the
+layer just below it, so M7, the top's highest layer, was blocked over each
+partition as a whole. The detailed router reads the real shapes and is not
+affected. The partition keeps M6 for its signals, as the requirements allow,
+so the fix is in the top's global route: it is given M8 as one more layer
+with no capacity (``route(empty_layer)``), which leaves M7 as a layer below
+the highest, and the stage fails if any guide uses M8. Detailed routing
+still stops at M7.
+
+The probe ``scripts/probe_layer_capacity.tcl`` counts the free M7 capacity in
+the gcells over ``u_partition2`` after one pass of global route on the R15
+tree database::
+
+    PROBE M7 over u_partition2 at 4_cts, empty layer '': 46683 gcells, capacity 415758, blocked or used 415761, free -3
+    PROBE M7 over u_partition2 at 4_cts, empty layer 'M8': 46683 gcells, capacity 415758, blocked or used 327460, free 88298
+
+The global route of this run reported the following resources::
+
+    Layer     Direction    Resources     Resources    Reduction (%)
+    M6         Horizontal    1046230        710865          32.05%
+    M7         Vertical      1445204       1013986          29.84%
+    M8         Horizontal    1359740             0          100.00%
+    FLOW no global-route guide uses M8
+
+2. Supply of the channel rows
+=============================
+
+The worst VSS drop of R15 (10.56%, 73.9 mV) lay on the first row above
+partition 3, where the drop rose linearly to the middle of the channel. The
+strips' M5 straps stopped at the partition's 1.0 um placement halo, 23 nm
+below that row's VSS rail, so the rail had no via and was fed from the
+strips at the channel ends, 100 um away. The straps now stop 0.5 um above
+and below a partition, and keep the 1.0 um halo on its pin sides. Counted on the floorplan, the rails of the rows over the column
+without an M2-M3 via went from 3 (118.26, 216.27 and 294.57 um) to 0.
+
+3. Clock tree
+=============
+
+The trunk rule keeps the default width and doubles the spacing, since the
+deck takes no even multiple of the default width (M4.W.3 to M7.W.3) and no
+bend in a double-width M5 wire (M5.AUX.3). The tree builder places no dummy
+loads (a CKINVDCx10 dummy load stood at the worst VDD drop of R15). The
+scan enable, held at 0 by case analysis in the functional mode, was skipped
+by repair and reached 1,085 gate copies with 1.66 ns of slew. The tree stage
+now frees it while repair runs.
+
+4. Detailed route of the first trial
+====================================
+
+The first trial (R17a) took the frozen RTL through detailed routing at 6
+threads. The router's markers fell from 12,494 after its first pass to 62
+after the fifth and stayed between 58 and 62 until iteration 14, when the
+route was stopped. Sixty of the markers of the tenth iteration's report were
+M6 shorts at the east pins of the partitions (x = 242.5 um), the other two the
+M4 spacing markers at the coefficient macros of R15::
+
+      2 violation type: Metal Spacing
+     60 violation type: Short
+        srcs: net:out_data\[1488\] inst:u_partition2
+        bbox = (242.5490, 201.2800) - (242.6760, 201.3120) on Layer M6
+
+The partition's output pins stand on M4 at the east edge, 0.144 um apart,
+and the gcell of a pin reaches over the edge. With M7 now open over the
+partition, the global router took such a net from its pin straight up to M7
+in that gcell, along the edge and down again::
+
+    out_data[1488]  M4 M5  242.25 198.36 242.82 198.93
+                    M6 M7  242.25 198.36 242.82 198.93
+                    M7 M7  242.25 198.36 242.82 200.64
+                    M6 M6  242.25 200.07 243.96 200.64
+
+The detailed router had to put the via stack inside the partition's edge,
+where its M6 landing met the partition's supply stripes. The global route now
+gives M7 no capacity within 1.2 um inside the partitions' east and west edges
+(``route(pin_side_margin)``), so such a net leaves its pin on M4 before it
+climbs. The route of R17a was stopped before its database was written.
+
+5. Second trial
+===============
+
+The second trial (R17b) took the RTL of the gate-enable change (run record
+``r17_gate_enable``) from synthesis to global route at 3 threads, with gate
+copies also cut by span (30 um half-perimeter, 1,602 copies against 573).
+Before its detailed route its tree database was given the grid of commit
+``8f08eb4`` in place (the grid commands of the floorplan, run again after
+``pdngen -ripup``), and global route was run again with the pin-side margin.
+
+6. Results
+==========
+
+The stages are compared with R15 in the following table (ps at SS unless
+stated).
+
+======================  ===============  ===============
+Figure                  R15              R17
+======================  ===============  ===============
+placed setup            +33.1            +6.5
+setup after the tree    -110.1           -304.3
+hold after the tree     +9.6 (FF)        +10.0 (FF)
+hold buffers            3,120            3,424
+global route time       21 min           2.5 min
+M7 demand at global     96,801           129,845
+  route
+flop insertion at       352.7 to 793.5   285.1 to 578.1
+  global route
+partition pins at       447.3 to 606.6   168.6 to 418.4 (all macros)
+  global route
+setup at global route   -607.3           -317.8
+hold at global route    -214.7 / -279.5  -31.0 / -31.6
+  (SS / FF)
+======================  ===============  ===============
+
+Setup after the tree is worse than in R15 because a head-gate copy of the
+ingress drove 15 registers spread over 322 um (half-perimeter) and clocked
+the farthest 160 ps after the mean. Cut by count alone, 316 of the 713 gates
+drove pins spread over more than 30 um. The gate copies are now also cut by
+span (30 um, commit ``41a073b``), which this run did not yet have.

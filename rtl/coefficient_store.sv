@@ -14,6 +14,8 @@ module coefficient_store
   input  logic                            read_valid,
   input  logic [1:0]                      read_macro,
   input  logic [7:0]                      read_address,
+  input  logic                            read_hold,
+  input  logic [7:0]                      hold_address,
   input  logic                            zero_coef,
   output logic [PARTITIONS-1:0][7:0]      read_coef,
 
@@ -39,6 +41,7 @@ module coefficient_store
   logic [31:0]       macro_data [MACROS];
   logic [1:0]        selected_macro;
   logic [31:0]       selected_word;
+  logic [7:0]        macro_address [MACROS];
 
   // Port use per macro. The head beat claims every macro that its slot can
   // fall in, a set known from its fragment index alone, so the enables, the
@@ -48,13 +51,19 @@ module coefficient_store
   for (genvar macro = 0; macro < MACROS; macro++) begin : gen_macro
     assign macro_claimed[macro] = read_request[macro] && !bubble_request;
     assign macro_write[macro]   = staged && (staged_macro == 2'(macro)) && !macro_claimed[macro];
+
+    // AND-OR with selects from flops, so that the late beat address passes
+    // one gate. The held address is that of a parked first beat.
+    assign macro_address[macro] = ({8{macro_claimed[macro] && !read_hold}} & read_address)
+                                | ({8{macro_claimed[macro] && read_hold}} & hold_address)
+                                | ({8{!macro_claimed[macro]}} & staged_address);
   end
 
   coefficient_ram u_ram0 (
     .clk          (core_clk),
     .enable       (macro_claimed[0] || macro_write[0]),
     .write_enable (macro_write[0]),
-    .address      (macro_claimed[0] ? read_address : staged_address),
+    .address      (macro_address[0]),
     .write_data   (staged_data),
     .read_data    (macro_data[0])
   );
@@ -63,7 +72,7 @@ module coefficient_store
     .clk          (core_clk),
     .enable       (macro_claimed[1] || macro_write[1]),
     .write_enable (macro_write[1]),
-    .address      (macro_claimed[1] ? read_address : staged_address),
+    .address      (macro_address[1]),
     .write_data   (staged_data),
     .read_data    (macro_data[1])
   );
@@ -72,7 +81,7 @@ module coefficient_store
     .clk          (core_clk),
     .enable       (macro_claimed[2] || macro_write[2]),
     .write_enable (macro_write[2]),
-    .address      (macro_claimed[2] ? read_address : staged_address),
+    .address      (macro_address[2]),
     .write_data   (staged_data),
     .read_data    (macro_data[2])
   );

@@ -66,14 +66,15 @@ module egress_arbiter
   beat_t output_next;
   beat_t skid_beat;
   logic  output_load;
+  logic  output_take;
   logic  output_clk;
   logic  skid_clk;
   logic  [1:0] occupancy_next;
 
-  // rebuilt_ready reaches only the valid flags, the grant and the output
-  // register's gate enable. The data selects of the output register come
-  // from the skid flag and the grant, so the port never reaches its 561 bits.
+  // rebuilt_ready reaches the valid flags, the grant and the load term of the
+  // output register, whose gate opens on flops alone
   assign output_load    = (!output_valid || rebuilt_ready) && (skid_valid || incoming_valid);
+  assign output_take    = output_load || core_reset;
   assign occupancy_next = 2'(output_valid) + 2'(skid_valid) + 2'(incoming_valid) - 2'(output_valid && rebuilt_ready);
 
   // The out-of-reset qualification uses the raw reset port, so rebuilt_valid
@@ -90,20 +91,25 @@ module egress_arbiter
     end
   end
 
+  // A beat can enter only from the skid register or a granted drain, so the
+  // gate opens on those flops and the register holds through its own term
   clock_gate u_output_gate (
     .clk         (core_clk),
-    .enable      (output_load || core_reset),
+    .enable      (skid_valid || (|out_ready) || core_reset),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
 
-  // The output register takes a one-hot AND-OR of the four drains and the
-  // skid register, with every select from flops, so a drain pin meets one
-  // merge and no later mux on its way to the register.
+  // The output register takes a one-hot AND-OR of itself, the four drains
+  // and the skid register, so a drain pin meets one merge and no later mux
+  // on its way to the register
   always_comb begin
-    output_next = skid_valid ? skid_beat : '0;
+    output_next = output_take ? '0 : output_beat;
+    if (output_take && skid_valid) begin
+      output_next = output_next | skid_beat;
+    end
     for (int partition = 0; partition < PARTITIONS; partition++) begin
-      if (out_ready[partition] && !skid_valid) begin
+      if (output_take && out_ready[partition] && !skid_valid) begin
         output_next = output_next | {out_data[partition], out_line[partition], out_crc[partition], out_tag[partition]};
       end
     end
@@ -113,9 +119,11 @@ module egress_arbiter
     output_beat <= output_next;
   end
 
+  // No drain is granted while the skid register holds a beat, so a grant
+  // alone opens its gate
   clock_gate u_skid_gate (
     .clk         (core_clk),
-    .enable      (incoming_valid || core_reset),
+    .enable      ((|out_ready) || core_reset),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
   );

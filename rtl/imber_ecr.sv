@@ -117,6 +117,8 @@ module imber_ecr
   logic        coef_read_valid;
   logic [1:0]  coef_read_macro;
   logic [7:0]  coef_read_address;
+  logic        coef_hold;
+  logic [7:0]  coef_hold_address;
   logic        zero_coef;
   logic        coef_write_valid;
   logic [1:0]  coef_write_macro;
@@ -305,6 +307,8 @@ module imber_ecr
     .coef_read_valid    (coef_read_valid),
     .coef_read_macro    (coef_read_macro),
     .coef_read_address  (coef_read_address),
+    .coef_hold          (coef_hold),
+    .coef_hold_address  (coef_hold_address),
     .zero_coef          (zero_coef),
     .coef_write_valid   (coef_write_valid),
     .coef_write_macro   (coef_write_macro),
@@ -330,6 +334,8 @@ module imber_ecr
     .read_valid      (coef_read_valid),
     .read_macro      (coef_read_macro),
     .read_address    (coef_read_address),
+    .read_hold       (coef_hold),
+    .hold_address    (coef_hold_address),
     .zero_coef       (zero_coef),
     .read_coef       (in_coef),
     .write_valid     (coef_write_valid),

@@ -52,6 +52,8 @@ module ingress
   output logic                                 coef_read_valid,
   output logic [1:0]                           coef_read_macro,
   output logic [7:0]                           coef_read_address,
+  output logic                                 coef_hold,
+  output logic [7:0]                           coef_hold_address,
   output logic                                 zero_coef,
   output logic                                 coef_write_valid,
   output logic [1:0]                           coef_write_macro,
@@ -236,8 +238,12 @@ module ingress
   logic       take;
   logic       consume;
 
+  logic       entry_open;
+
   assign take = frag_valid && frag_ready;
 
+  // The entry at the write pointer is free whenever frag_ready is high, so it
+  // is written in every such cycle. Its gate then waits for no port.
   for (genvar entry = 0; entry < 2; entry++) begin : gen_entry
     logic                 entry_clk;
     logic [BEAT_BITS-1:0] stored_data;
@@ -245,7 +251,7 @@ module ingress
 
     clock_gate u_gate (
       .clk         (core_clk),
-      .enable      ((take && (write_pointer == 1'(entry))) || core_reset),
+      .enable      ((entry_open && (write_pointer == 1'(entry))) || core_reset),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -296,6 +302,13 @@ module ingress
     frag_ready <= core_rst_n && !core_reset_early && (occupancy_next != 2'd2);
   end
 
+  // Copy of frag_ready for the entry and second gates, kept apart so that
+  // the port flop drives the port alone
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    entry_open <= core_rst_n && !core_reset_early && (occupancy_next != 2'd2);
+  end
+
   // Head and second beat tags, with the job and index also held one-hot and
   // the offset compares worked out on the way in
   typedef struct packed {
@@ -317,6 +330,8 @@ module ingress
   logic  head_load;
   logic  head_clk;
   logic  second_clk;
+  logic  pending;
+  logic  stall;
 
   assign port_tags.job          = frag_job;
   assign port_tags.job_select   = JOBS'(1) << frag_job;
@@ -345,10 +360,13 @@ module ingress
   assign port_tags.last_line    = frag_offset == 6'd63;
 
   // The head takes the second entry when that is full, and the port
-  // otherwise. Its source depends on flops alone and the late consume
-  // decision reaches only the gate enable. What a load from an idle port
+  // otherwise. It moves on whenever the head beat is not held by a stall
+  // from flops, whether or not the beat is consumed. A first beat that must
+  // wait for bank credits is parked in the pending opener instead, and the
+  // head then follows the beat behind it. The load therefore needs neither
+  // the job lookups nor the credit check. What a load from an idle port
   // leaves in the head is never read, because the occupancy stays zero.
-  assign head_load = consume || (occupancy == 2'd0);
+  assign head_load = pending ? (occupancy == 2'd1) : ((occupancy == 2'd0) || !stall);
 
   clock_gate u_head_gate (
     .clk         (core_clk),
@@ -361,12 +379,12 @@ module ingress
     head <= (occupancy == 2'd2) ? second : port_tags;
   end
 
-  // frag_ready is low while both entries are full, so every accepted beat can
-  // be written into the second entry as well. It is read only when it was
-  // accepted behind a waiting head.
+  // The second entry is loaded in every cycle with frag_ready high and holds
+  // while both entries are full, so it always has the last accepted beat.
+  // It is read only when that beat was accepted behind a waiting head.
   clock_gate u_second_gate (
     .clk         (core_clk),
-    .enable      (take || core_reset),
+    .enable      (entry_open || core_reset),
     .test_enable (scan_en),
     .gated_clk   (second_clk)
   );
@@ -561,6 +579,7 @@ module ingress
   logic                  close_request;
   logic                  throttle;
   logic                  proceed;
+  logic                  head_waits;
   logic                  beat_open;
   logic                  beat_accept;
   logic                  beat_order_error;
@@ -612,18 +631,104 @@ module ingress
   // so every other outcome is qualified by the stalls that come from flops.
   assign close_request = abort_close || (ctrl_reset && set_open);
   assign throttle      = (LANES < 64) && broadcast_busy;
-  assign proceed       = head_valid && !(core_reset || bubble_request || close_request || throttle);
-  assign consume       = proceed && !(opens && !credits_ok);
+  assign stall         = core_reset || bubble_request || close_request || throttle;
+  assign proceed       = head_valid && !pending && !stall;
+  assign head_waits    = proceed && opens && !credits_ok;
 
-  assign beat_open         = proceed && opens && credits_ok;
+  // ---------------------------------------------------------------------------
+  // Pending opener
+  // ---------------------------------------------------------------------------
+
+  // A first beat that finds no credit leaves the head for this register,
+  // with its lookups, and waits there until it opens its set or its job
+  // becomes unusable. It still holds its E0 entry, so the occupancy and
+  // frag_ready are those of a beat waiting in the head. No later beat is
+  // classified meanwhile, so every outcome below comes from flops.
+  typedef struct packed {
+    logic [5:0]                 job;
+    logic [FRAGMENTS-1:0]       index_select;
+    logic [2:0]                 macros;
+    logic [3:0]                 slot;
+    logic [PARTITIONS-1:0][3:0] lost_index;
+    logic [PARTITIONS-1:0]      partitions;
+    logic [FRAGMENTS-1:0]       used;
+  } opener_t;
+
+  opener_t               parked;
+  logic                  parked_clk;
+  logic                  parked_usable;
+  logic                  parked_credits_ok;
+  logic                  parked_proceed;
+  logic                  parked_open;
+  logic                  parked_drop;
+  logic [5:0]            opener_job;
+  logic [PARTITIONS-1:0] opener_partitions;
+  logic [PARTITIONS-1:0][3:0] opener_lost_index;
+  logic [FRAGMENTS-1:0]  opener_index_select;
+  logic [FRAGMENTS-1:0]  opener_used;
+
+  clock_gate u_parked_gate (
+    .clk         (core_clk),
+    .enable      ((head_valid && head.first && !set_open && !pending) || core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (parked_clk)
+  );
+
+  always_ff @(posedge parked_clk) begin
+    parked.job          <= head.job;
+    parked.index_select <= head.index_select;
+    parked.macros       <= head.macros;
+    parked.slot         <= head_slot;
+    parked.lost_index   <= head_lost_index;
+    parked.partitions   <= head_partitions;
+    parked.used         <= head_used_indices;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      pending <= 1'b0;
+    end else if (pending) begin
+      pending <= !(parked_open || parked_drop);
+    end else begin
+      pending <= head_waits;
+    end
+  end
+
+  // A valid job stays valid until a claim, an invalidate or a ctrl reset,
+  // and the same terms make the head beat's job unusable
+  assign parked_usable = (state[parked.job] == JOB_VALID) && !ctrl_reset
+                      && !(command_run && command_takes_job && (run_job == parked.job));
+
+  assign parked_credits_ok = &(partition_free | ~parked.partitions);
+  assign parked_proceed    = pending && !stall;
+  assign parked_open       = parked_proceed && parked_usable && parked_credits_ok;
+  assign parked_drop       = parked_proceed && !parked_usable;
+
+  assign opener_job          = pending ? parked.job : head.job;
+  assign opener_partitions   = pending ? parked.partitions : head_partitions;
+  assign opener_lost_index   = pending ? parked.lost_index : head_lost_index;
+  assign opener_index_select = pending ? parked.index_select : head.index_select;
+  assign opener_used         = pending ? parked.used : head_used_indices;
+
+  // ---------------------------------------------------------------------------
+  // Beat outcome
+  // ---------------------------------------------------------------------------
+
+  assign consume           = (proceed && !head_waits) || parked_open || parked_drop;
+  assign beat_open         = (proceed && opens && credits_ok) || parked_open;
   assign beat_accept       = proceed && accepts;
   assign beat_order_error  = proceed && breaks_order;
-  assign beat_drop_counted = proceed && (!job_usable || breaks_order);
+  assign beat_drop_counted = (proceed && (!job_usable || breaks_order)) || parked_drop;
   assign close_early       = close_request || (beat_order_error && set_open);
   assign set_closes        = close_early || (beat_accept && head_closes);
 
-  assign coef_read_request = head_valid ? head.macros : 3'b000;
-  assign coef_read_valid   = head_valid && job_usable && head_used && !core_reset && !bubble_request && !close_request;
+  // The parked beat keeps its macros claimed and read at its own address, as
+  // the head would, so that writes and bubbles fall in the same cycles. Its
+  // macro select was loaded when it first reached the head.
+  assign coef_read_request = pending ? parked.macros : (head_valid ? head.macros : 3'b000);
+  assign coef_read_valid   = !pending && head_valid && job_usable && head_used && !core_reset && !bubble_request && !close_request;
+  assign coef_hold         = pending;
+  assign coef_hold_address = {parked.job, parked.slot[1:0]};
 
   // ---------------------------------------------------------------------------
   // Open set update
@@ -641,9 +746,9 @@ module ingress
 
   always_ff @(posedge core_clk) begin
     if (beat_open) begin
-      set_job        <= head.job;
-      set_lost_index <= head_lost_index;
-      set_partitions <= head_partitions;
+      set_job        <= opener_job;
+      set_lost_index <= opener_lost_index;
+      set_partitions <= opener_partitions;
     end
   end
 
@@ -651,8 +756,8 @@ module ingress
   for (genvar index = 0; index < FRAGMENTS; index++) begin : gen_index
     always_ff @(posedge core_clk) begin
       if (beat_open) begin
-        set_expected[index] <= head.index_select[index] ? 6'd1 : 6'd0;
-        set_done[index]     <= !head_used_indices[index];
+        set_expected[index] <= opener_index_select[index] ? 6'd1 : 6'd0;
+        set_done[index]     <= !opener_used[index];
       end else if (beat_accept && head.index_select[index]) begin
         set_expected[index] <= head.offset_next;
         set_done[index]     <= head.last_line;
@@ -724,7 +829,7 @@ module ingress
         credit[partition] <= 2'd2;
       end else begin
         credit[partition] <= credit[partition]
-                           - 2'(beat_open && head_partitions[partition])
+                           - 2'(beat_open && opener_partitions[partition])
                            + 2'(drain_end[partition]);
       end
     end
@@ -752,14 +857,14 @@ module ingress
       if (core_reset) begin
         in_valid[partition] <= 1'b0;
       end else begin
-        in_valid[partition] <= (beat_open && head_partitions[partition])
+        in_valid[partition] <= (beat_open && opener_partitions[partition])
                             || ((beat_accept || close_early) && set_partitions[partition]);
       end
     end
 
     always_ff @(posedge core_clk) begin
       in_last[partition] <= set_closes;
-      in_line[partition] <= close_request ? 6'd0 : head.offset;
+      in_line[partition] <= (close_request || pending) ? 6'd0 : head.offset;
       in_tag[partition]  <= {close_early, set_lost_index[partition], set_job};
     end
 
@@ -806,9 +911,9 @@ module ingress
   end
 
   always_ff @(posedge core_clk) begin
-    crc_slot_1     <= head_slot;
-    crc_first_1    <= head.first;
-    crc_check_1    <= head.last_line;
+    crc_slot_1     <= pending ? parked.slot : head_slot;
+    crc_first_1    <= pending || head.first;
+    crc_check_1    <= !pending && head.last_line;
     crc_expected_1 <= head_crc;
     set_early_1    <= close_early;
   end
@@ -991,7 +1096,7 @@ module ingress
   // checked. A wait in E0 behind another beat or for a stall is contention.
   port_to_e2_latency : assert property (@(posedge core_clk) disable iff (core_reset)
     $past(take && (occupancy_next == 2'd1), 2) && $past(beat_open || beat_accept)
-    |-> (in_valid == $past(beat_open ? head_partitions : set_partitions))
+    |-> (in_valid == $past(beat_open ? opener_partitions : set_partitions))
      && (in_line == {PARTITIONS{$past(frag_offset, 2)}})
      && (in_data == {PARTITIONS{$past(frag_data, 2)}}));
 

@@ -313,6 +313,13 @@ register and ANDed, inside the coefficient store, with the ingress's registered
 of ``read_coef`` go straight to the partitions' ``in_coef``, so the path from
 the macro to each partition's E2 register takes a full cycle.
 
+A first beat that waits for bank credits in the pending opener (section 6.1)
+keeps claiming its macros and reading its word, exactly as it would from the
+head. The ingress then raises ``read_hold`` and gives the beat's own address on
+``hold_address``, which the store selects instead of ``read_address``. Each
+macro address is an AND-OR of the read, held and staged addresses whose selects
+come from flops, so the late read address passes a single gate.
+
 A word from the command channel is staged and enters its macro at an edge at
 which the head beat does not claim that macro. A macro's read data is used only
 in the cycle after its read, so such a write never disturbs a beat. After 16
@@ -329,14 +336,23 @@ register to meet its output budget of 377 ps. It falls when both entries would
 be full, and the second entry takes the beat accepted in the cycle after the
 ingress stalled. The port goes straight into E0 with no logic but the decode
 of the job and fragment index into one-hot form and the compares of the offset
-with 0 and 63, so the 377 ps input budget leaves most of the cycle unused. The
-head tags run on a clock gate whose enable carries the late consume decision,
-while their source, the second entry or the port, is chosen by the occupancy.
-The second entry takes every accepted beat, since ``frag_ready`` is low while
-it holds one that waits. The 512 data bits stay in their entry and are read by
-pointer. The pointer is held
-in eight copies, one for each 64-bit group and kept from merging, because the
-four broadcast copies load every data bit.
+with 0 and 63, so the 377 ps input budget leaves most of the cycle unused.
+
+Every clock gate of the ingress opens on flops alone, because a gate drives up
+to 40 copies spread along the west strip and is clocked ahead of its registers.
+The head tags take their source, the second entry or the port, by the
+occupancy, and move on at every edge at which no stall from flops holds the
+head beat (a core reset, a bubble, a close or the 32-lane throttle). The
+consume decision, which waits for the job lookups and the credit check, reaches
+only the occupancy and the pointers. A first beat that must wait for credits
+is therefore moved out of the head into the pending opener (section 6.1). The
+two data entries and the second entry are written in every cycle in which
+``frag_ready`` is high, from a kept copy of its register, because the entry at
+the write pointer is free whenever the port is ready. The second entry then
+always holds the last accepted beat. The 512 data bits stay in their entry and
+are read by pointer. The pointer is held in eight copies, one for each 64-bit
+group and kept from merging, because the four broadcast copies load every data
+bit.
 
 6.1 Bank credits
 ----------------
@@ -354,6 +370,19 @@ reached its E2 register and ``in_ready`` has been registered, so the next set
 could open on a bank that is still draining. The credits are counted where the
 decision is taken and have no such delay. ``in_ready`` is still required because
 it shows that the partition is out of reset.
+
+A first beat that would open a set but finds a used partition without a credit
+or without ``in_ready`` moves into the pending opener, with the results of its
+lookups (job, fragment index, macros, slot, lost indices, partitions used and
+used fragments). The beat keeps its E0 entry, so the occupancy and
+``frag_ready`` are those of a beat waiting in the head. While the opener is
+pending no later beat is classified, the head tags follow the beat behind it,
+and the opener is checked again at every edge without a stall from flops. It
+opens its set when every partition that it uses has a credit and ``in_ready``,
+and it is dropped and counted when its job is no longer valid or is claimed,
+invalidated or reset at that edge. Its set, credits, broadcast and CRC state
+are then taken from the opener's registers instead of the head's lookups.
+The behaviour at the ports is that of a beat waiting in the head.
 
 6.2 Classification and set state
 --------------------------------
@@ -510,11 +539,13 @@ The egress arbiter takes one beat a cycle from the partitions with
 ``out_valid``, in round-robin order, into its output register at the east edge,
 and holds it while ``rebuilt_ready`` is low. A beat granted while the output
 register is full waits in the skid register. The grant (``out_ready``) is a
-one-hot register, and the output register takes a one-hot AND-OR of the four
-drains and the skid register whose selects all come from flops, so a drain pin
-meets one merge and no later mux on its way to the register. ``rebuilt_ready``
-reaches only the two valid flags, the grant registers and the clock gate enable
-of the output register. The register drives ``rebuilt_job`` from
+one-hot register, and the output register takes a one-hot AND-OR of itself,
+the four drains and the skid register, so a drain pin meets one merge and no
+later mux on its way to the register. ``rebuilt_ready`` reaches the two valid
+flags, the grant registers and the load term of those selects. Both clock
+gates open on flops, the output register's on the skid flag or any grant and
+the skid register's on any grant. No drain is granted while the skid register
+holds a beat, so the skid register never loses one. The register drives ``rebuilt_job`` from
 ``out_tag[5:0]``, ``rebuilt_index`` from ``out_tag[9:6]``, ``rebuilt_error``
 from ``out_tag[10]``, ``rebuilt_offset`` from ``out_line`` and ``rebuilt_crc``
 from ``out_crc``.
@@ -783,3 +814,18 @@ sign-off run.
 From then on an RTL change needs a reason from a run report, a review finding
 or a failing test. Its commit names the reason, and its run record gives the
 figures before and after. Coverage and the mutants are judged on every landing.
+
+The changes made since the freeze are listed in the following table.
+
+=======  =========================================================  =====================================================
+Commit   Reason                                                     Change
+=======  =========================================================  =====================================================
+8b9fce9  R15 tree stage: setup -110.1 ps at SS on the enable of     every gate enable of the top from flops: head tags
+         ``u_ingress.u_head_gate``, and below the 40 ps margin on   advance on stalls from flops with a pending opener
+         the entry, second, egress output and skid gates            for the credit wait (sections 6 and 6.1), entry and
+                                                                    second gates on a copy of ``frag_ready``, egress
+                                                                    gates on the skid flag and the grant (section 7.3)
+=======  =========================================================  =====================================================
+
+The change leaves the behaviour at the ports as it was. Its figures are in
+run R17.

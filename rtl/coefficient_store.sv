@@ -25,7 +25,8 @@ module coefficient_store
   input  logic [7:0]                      write_address,
   input  logic [31:0]                     write_data,
   output logic                            write_done,
-  output logic                            bubble_request
+  output logic                            bubble_request,
+  output logic                            bubble_next
 );
 
   localparam int MACROS = 3;
@@ -115,8 +116,11 @@ module coefficient_store
     end
   end
 
-  // After 16 blocked cycles the ingress leaves one cycle without a read
+  // After 16 blocked cycles the ingress leaves one cycle without a read. The
+  // ingress also takes the request of the next cycle for its head gate.
   assign bubble_request = staged && wait_cycles[4];
+  assign bubble_next    = !(core_reset || ctrl_reset_flag) && !write_valid && !(|macro_write)
+                       && staged && (wait_cycles[4] || (wait_cycles == 5'd15));
 
   // Read word select
   always_ff @(posedge core_clk) begin

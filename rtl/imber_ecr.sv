@@ -118,6 +118,7 @@ module imber_ecr
   logic [1:0]  coef_read_macro;
   logic [7:0]  coef_read_address;
   logic        coef_hold;
+  logic        bubble_next;
   logic [7:0]  coef_hold_address;
   logic        zero_coef;
   logic        coef_write_valid;
@@ -316,6 +317,7 @@ module imber_ecr
     .coef_write_data    (coef_write_data),
     .coef_write_done    (coef_write_done),
     .bubble_request     (bubble_request),
+    .bubble_next        (bubble_next),
     .in_valid           (in_valid),
     .in_data            (in_data),
     .in_line            (in_line),
@@ -343,7 +345,8 @@ module imber_ecr
     .write_address   (coef_write_address),
     .write_data      (coef_write_data),
     .write_done      (coef_write_done),
-    .bubble_request  (bubble_request)
+    .bubble_request  (bubble_request),
+    .bubble_next     (bubble_next)
   );
 
   egress_arbiter u_egress_arbiter (

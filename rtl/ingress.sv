@@ -61,6 +61,7 @@ module ingress
   output logic [31:0]                          coef_write_data,
   input  logic                                 coef_write_done,
   input  logic                                 bubble_request,
+  input  logic                                 bubble_next,
 
   // Broadcast to the partitions
   output logic [PARTITIONS-1:0]                in_valid,
@@ -332,6 +333,8 @@ module ingress
   logic  second_clk;
   logic  pending;
   logic  stall;
+  logic  head_open;
+  logic  parked_open_gate;
 
   assign port_tags.job          = frag_job;
   assign port_tags.job_select   = JOBS'(1) << frag_job;
@@ -364,13 +367,14 @@ module ingress
   // from flops, whether or not the beat is consumed. A first beat that must
   // wait for bank credits is parked in the pending opener instead, and the
   // head then follows the beat behind it. The load therefore needs neither
-  // the job lookups nor the credit check. What a load from an idle port
-  // leaves in the head is never read, because the occupancy stays zero.
+  // the job lookups nor the credit check, and head_open registers it a cycle
+  // ahead. What a load from an idle port leaves in the head is never read,
+  // because the occupancy stays zero.
   assign head_load = pending ? (occupancy == 2'd1) : ((occupancy == 2'd0) || !stall);
 
   clock_gate u_head_gate (
     .clk         (core_clk),
-    .enable      (head_load || core_reset),
+    .enable      (head_open || core_reset),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
@@ -667,9 +671,10 @@ module ingress
   logic [FRAGMENTS-1:0]  opener_index_select;
   logic [FRAGMENTS-1:0]  opener_used;
 
+  // Loaded between sets, ahead of any beat that can be parked
   clock_gate u_parked_gate (
     .clk         (core_clk),
-    .enable      ((head_valid && head.first && !set_open && !pending) || core_reset),
+    .enable      (parked_open_gate || core_reset),
     .test_enable (scan_en),
     .gated_clk   (parked_clk)
   );
@@ -833,6 +838,38 @@ module ingress
                            + 2'(drain_end[partition]);
       end
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Head and parked gates a cycle ahead
+  // ---------------------------------------------------------------------------
+
+  // The head load of the next cycle is formed from the next state of the
+  // occupancy, the pending flag and each stall, so that both gate enables
+  // come from a register. head_load_ahead checks it in every bench run.
+  logic [1:0] occupancy_after;
+  logic       pending_after;
+  logic       set_open_after;
+  logic       command_start_after;
+  logic       abort_after;
+  logic       close_after;
+  logic       throttle_after;
+  logic       stall_after;
+
+  assign occupancy_after     = core_reset ? 2'd0 : occupancy_next;
+  assign pending_after       = !core_reset && (pending ? !(parked_open || parked_drop) : head_waits);
+  assign set_open_after      = !core_reset && (beat_open || (set_open && !set_closes));
+  assign command_start_after = !(core_reset || ctrl_reset_flag || (command_toggle == command_seen) || command_run)
+                            && (command_age == 2'd2);
+  assign abort_after         = command_start_after && (command_op == OP_ABORT)
+                            && core_rst_n && !core_reset_early && !ctrl_reset_flag;
+  assign close_after         = set_open_after && (ctrl_reset_flag || abort_after);
+  assign throttle_after      = (LANES < 64) && !core_reset && (beat_open || beat_accept || close_early);
+  assign stall_after         = core_reset_early || bubble_next || close_after || throttle_after;
+
+  always_ff @(posedge core_clk) begin
+    head_open        <= pending_after ? (occupancy_after == 2'd1) : ((occupancy_after == 2'd0) || !stall_after);
+    parked_open_gate <= !pending_after && !set_open_after;
   end
 
   // ---------------------------------------------------------------------------
@@ -1088,8 +1125,16 @@ module ingress
   end
 
   // ---------------------------------------------------------------------------
-  // Latency assertion
+  // Assertions
   // ---------------------------------------------------------------------------
+
+  // Both gate registers are set up from the next state during a reset, so
+  // they hold from the edge after the first reset edge on
+  head_load_ahead : assert property (@(posedge core_clk) disable iff (core_reset || core_reset_early || !core_rst_n)
+    head_open == head_load);
+
+  parked_gate_ahead : assert property (@(posedge core_clk) disable iff (core_reset || core_reset_early || !core_rst_n)
+    head_waits |-> parked_open_gate);
 
   // Port to partition input, E0 to E2
   // Only a beat that enters an empty head and is taken at the next edge is

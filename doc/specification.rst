@@ -346,6 +346,9 @@ head beat (a core reset, a bubble, a close or the 32-lane throttle). The
 consume decision, which waits for the job lookups and the credit check, reaches
 only the occupancy and the pointers. A first beat that must wait for credits
 is therefore moved out of the head into the pending opener (section 6.1). The
+head load then follows from the occupancy, the pending flag and the stalls
+alone, so ``head_open`` registers it a cycle ahead from their next state, and
+the head gate enable is that register ORed with the reset. The
 two data entries and the second entry are written in every cycle in which
 ``frag_ready`` is high, from a kept copy of its register, because the entry at
 the write pointer is free whenever the port is ready. The second entry then
@@ -817,15 +820,15 @@ figures before and after. Coverage and the mutants are judged on every landing.
 
 The changes made since the freeze are listed in the following table.
 
-=======  =========================================================  =====================================================
-Commit   Reason                                                     Change
-=======  =========================================================  =====================================================
-8b9fce9  R15 tree stage: setup -110.1 ps at SS on the enable of     every gate enable of the top from flops: head tags
-         ``u_ingress.u_head_gate``, and below the 40 ps margin on   advance on stalls from flops with a pending opener
-         the entry, second, egress output and skid gates            for the credit wait (sections 6 and 6.1), entry and
-                                                                    second gates on a copy of ``frag_ready``, egress
-                                                                    gates on the skid flag and the grant (section 7.3)
-=======  =========================================================  =====================================================
+================  =========================================================  =====================================================
+Commits           Reason                                                     Change
+================  =========================================================  =====================================================
+8b9fce9, 808216f  R15 tree stage: setup -110.1 ps at SS on the enable of     every gate enable of the top from flops: head tags
+                  ``u_ingress.u_head_gate``, and below the 40 ps margin on   advance on stalls from flops with a pending opener
+                  the entry, second, egress output and skid gates            for the credit wait (sections 6 and 6.1), entry and
+                                                                             second gates on a copy of ``frag_ready``, egress
+                                                                             gates on the skid flag and the grant (section 7.3)
+================  =========================================================  =====================================================
 
 The change leaves the behaviour at the ports as it was. Its figures are in
 run R17.

@@ -28,6 +28,7 @@ R13    rebuild_partition  sign-off, record   +1.5      0           -2.2    0    
 R14    imber_ecr          clock tree         -177.8    --          +4.6    --        --   7,746             r14_top_clock_tree
 R15    imber_ecr          final and GDS      -385.4    -91,289     -290.8  0         32   9,039             r15_top_back_end
 R16    rebuild_partition  views (trial)      +8.4      0           -74.7   0         0    4,567             r16_partition_trial
+R17    imber_ecr          synthesis          +124.0    0           --      --        --   42,859 cells      r17_gate_enable
 =====  =================  =================  ========  ==========  ======  ========  ===  ================  ================================
 
 (*) from a trial global route of the top after placement, made on a scratch
@@ -38,7 +39,9 @@ The partition has been routed, streamed to GDS and through full sign-off
 runs (R12, R13). The top has its clock tree, is routed and extracted, has
 its GDS and has had its first full sign-off run (R15). Its table figures are
 the flow's own after extraction. R16 was a trial of partition fixes on a scratch copy,
-and none of them is committed.
+and none of them is committed. R17 changed the RTL after the freeze so that
+every clock-gate enable of the top comes from flops, and its slack is that of
+the synthesized netlist without wires.
 
 2. Known weaknesses of the checks
 =================================

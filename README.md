@@ -36,7 +36,9 @@ because the clock trunk and tap wires detour round the partitions instead of
 crossing them on M7, and DRC and routing markers on the trunk's double-width
 rule. Gatesim, equivalence, RTL comparison, LVS, crossings, power, the bench,
 coverage and mutants pass on the top, and the project's scan flush passes
-on all 20 chains of its final netlist. The RTL is frozen at commit `87b5fe0`.
+on all 20 chains of its final netlist. The RTL is frozen at commit `87b5fe0`,
+and changed since then only where the specification's freeze section lists
+a reason (R17: every clock-gate enable of the top from flops).
 Figures below come from the runs named in `runs/index.rst`, made on the
 commits that they name.
 
@@ -49,11 +51,11 @@ in the following table.
 |---|---|---|---|
 | Throughput, 10+4 stripe at 64 lanes | 640 cycles | 640 cycles (`FIGURE stripe_cycles 640`, `FIGURE lanes 64`) | R11 |
 | Testbench, twelve runs | BENCH PASS | 12 of 12 pass, 16 of 16 sign-off items | R11 |
-| Coverage from the bench | 90% lines and branches | 99.8% lines, 99.4% branches (top); 100% (partition) | R11, R13 |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20, 4 survivors listed | R11 |
+| Coverage from the bench | 90% lines and branches | 99.8% lines, 99.5% branches (top); 100% (partition) | R17, R13 |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20, 4 survivors listed | R17 |
 | Port-to-write latency | at most 7 cycles | 6 cycles, held by two assertions in every bench run | R11 |
 | Partition cells | about 26,000 | 25,512 in the synthesis netlist as sign-off counts them (LANES 64, the upper bound); 31,390 routed | R12 |
-| Top cells | about 17,000 (34,000 locked) | 41,165 at synthesis | R11 |
+| Top cells | about 17,000 (34,000 locked) | 42,859 at synthesis | R17 |
 | Partition utilization | 52% | 52.5% placed, core 199.7 x 75.6 um | R12 |
 | Channels between partitions | at most 12 um | 11.98 um | R04 |
 | Setup WNS at SS, placed | +85 ps | partition +85.2 ps; top +33.1 ps | R12, R14 |

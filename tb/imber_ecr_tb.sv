@@ -832,10 +832,14 @@ module imber_ecr_tb;
         return;
       end
 
-      // CTRL_EDGE: the coming core edge also raises ctrl_clk
+      // CTRL_EDGE: the coming core edge also raises ctrl_clk. A beat for one
+      // phase waits for frag_ready as well, so that the coming edge takes it.
+      // With 32 lanes frag_ready is high on one phase only while beats stream.
       if (beat_queue[0].phase == 2'(CTRL_EDGE) && ctrl_clk != 1'b0)
         return;
       if (beat_queue[0].phase == 2'(OTHER_EDGE) && ctrl_clk != 1'b1)
+        return;
+      if (beat_queue[0].phase != 2'(ANY_EDGE) && frag_ready !== 1'b1)
         return;
 
       frag_valid     = 1'b1;
@@ -1764,9 +1768,11 @@ module imber_ecr_tb;
       longint resume_edge;
       longint reason_gone;
       int     done_before [4];
+      int     lanes;
 
       watchdog_edges = 40000;
       power_up(12, 10);
+      read_lanes(lanes);
       write_enable(5'h10);
       setup_job(1, 2, 4, 16'h002D);
       setup_job(2, 3, 2, 16'h0002);
@@ -1785,7 +1791,8 @@ module imber_ecr_tb;
       held = accepted_beats;
       if (held - accepted_before > 256 + SKID_LIMIT)
         fail($sformatf("input took %0d beats with both banks full", held - accepted_before));
-      if (set_open_edges.size() >= 2 && set_open_edges[1] - set_open_edges[0] > 128 + 2)
+      // 128 beats at one beat every 64 / lanes cycles
+      if (set_open_edges.size() >= 2 && set_open_edges[1] - set_open_edges[0] > 128 * 64 / lanes + 2)
         fail($sformatf("second set opened %0d cycles after the first, with a bank free", set_open_edges[1] - set_open_edges[0]));
       if (frag_ready !== 1'b0)
         fail("frag_ready high with both banks full");
@@ -2081,11 +2088,17 @@ module imber_ecr_tb;
       release_staged();
       wait_sent("reset_ctrl drains");
       wait_cycles(8);
+
+      // With 32 lanes the first set may have drained before the last beat
+      // was sent, so the reset waits for the second drain. The output then
+      // takes a beat in every cycle of the reset.
+      while (rebuilt_valid !== 1'b1)
+        @(negedge core_clk);
+      ready_mode   = READY_HIGH;
       beats_before = output_beats_taken;
       apply_ctrl_reset(CTRL_RESET_CYCLES, first_edge, release_edge);
       if (output_beats_taken == beats_before)
         fail("no rebuilt beat left during the ctrl reset");
-      ready_mode = READY_HIGH;
       wait_quiet("reset_ctrl drains");
       checkpoint("reset_ctrl drains");
 
@@ -2522,9 +2535,12 @@ module imber_ecr_tb;
     static task automatic test_setup_race();
       int     setup_time;
       longint stalls;
+      longint taken;
+      int     lanes;
 
       watchdog_edges = 90000;
       power_up(12, 10);
+      read_lanes(lanes);
       write_enable(5'h1F);
 
       // setups while another job keeps coefficient macro 0 busy at full rate
@@ -2566,9 +2582,12 @@ module imber_ecr_tb;
         stage_set(38, ROUND_ROBIN, 0);
       release_staged();
       wait_cycles(40);
+      // With 32 lanes the ingress takes a beat every second cycle, so each
+      // beat taken also accounts for one throttled cycle
       stalls = stalled_cycles;
+      taken  = accepted_beats;
       setup_job(39, 12, 4, 16'h9021);
-      stalls = stalled_cycles - stalls;
+      stalls = stalled_cycles - stalls - (accepted_beats - taken) * (64 / lanes - 1);
       note($sformatf("a 12-word setup stalled the macro-0 stream for %0d cycles", stalls));
       if (beat_queue.size() == 0)
         fail("bench: macro-0 stream ended before the setup");

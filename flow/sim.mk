@@ -2,7 +2,7 @@
 # sim.mk : scan shift and four-state reset simulations
 # -----------------------------------------------------------------------------
 
-.PHONY: check-scan check-scan-bad check-reset-x check-reset-x-bad
+.PHONY: check-scan check-scan-bad check-reset-x check-reset-x-bad check-lanes check-lanes-bad
 
 SIM_THREADS       ?= 2
 SIM_DIR           := build/sims
@@ -49,3 +49,20 @@ check-reset-x-bad:
 	@mkdir -p $(SIM_DIR)
 	$(PYTHON_EXE) scripts/check_reset_x.py --unreset --out $(SIM_DIR)/reset_x_bad --threads $(SIM_THREADS) \
 	  | tee $(SIM_DIR)/reset_x_bad.log
+
+# ------------------------------------------------------------------------------
+# Testbench at 32 lanes
+# ------------------------------------------------------------------------------
+
+# The sign-off bench cannot override LANES, so these runs build a copy of the
+# sources with the package set to 32 lanes
+check-lanes:
+	@mkdir -p $(SIM_DIR)/lanes32
+	$(PYTHON_EXE) scripts/bench_lanes.py --lanes 32 --out $(SIM_DIR)/lanes32 --threads $(SIM_THREADS) \
+	  | tee $(SIM_DIR)/lanes32.log
+
+# The same runs without the ingress throttle, which must fail
+check-lanes-bad:
+	@mkdir -p $(SIM_DIR)/lanes32_bad
+	$(PYTHON_EXE) scripts/bench_lanes.py --lanes 32 --no-throttle --out $(SIM_DIR)/lanes32_bad --threads $(SIM_THREADS) \
+	  | tee $(SIM_DIR)/lanes32_bad.log

@@ -361,6 +361,11 @@ beats. ``rebuilt_error`` is the same on every beat of a chunk. The output holds
 a beat while ``rebuilt_ready`` is low, and can be held for any time. Input
 stops only when both banks of a partition are full.
 
+Once the first beat of a chunk has left, ``rebuilt_valid`` is high in every
+cycle after a cycle in which a beat was taken, until every chunk that has begun
+has left. The beats may belong to other chunks. A gap between chunks is not
+bounded here.
+
 9. Partition ports
 ==================
 
@@ -400,7 +405,10 @@ and the first beat after each ``in_last`` beat, starts a set in the idle bank,
 which then reads as zero on every line. Each beat adds ``in_coef`` times
 ``in_data`` (byte by byte, in GF(2^8)) into its line of the filling bank. When
 the ``in_last`` beat has been added, that bank drains lines 0 to 63 in order
-and becomes idle when line 63 has been taken. With LANES of 32 the top level
+and becomes idle when line 63 has been taken. ``in_ready`` is high exactly
+while the partition holds fewer than two sets, a set being held from its first
+beat to the edge after its line 63 is taken, and is low in reset and in the
+first cycle after it. With LANES of 32 the top level
 sends a beat at most every second cycle. The top level sends the first beat of
 a set only when it holds a free bank of that partition in its own count
 (section 6.1 of the specification) and ``in_ready`` is high. A set closed

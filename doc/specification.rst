@@ -498,6 +498,26 @@ holds a beat that meets no contention in E0 to the partition inputs at E2, and
 macro write enable, line and bank at E5 (E6 for the second group with 32
 lanes).
 
+Under contention a beat waits only in E0, and the rest of its path keeps the
+latency above. Its latency from the port is therefore six cycles (seven for
+the second half with 32 lanes) plus the edges at which it stays in E0. The
+oldest beat in E0 stays there only for one of the following reasons, and a
+beat behind it waits for it:
+
+* a core reset;
+* a bubble for a coefficient write, one cycle after 16 cycles of waiting for
+  one word;
+* a close beat, one cycle for each early close;
+* with 32 lanes, the throttle in the cycle after each broadcast;
+* for the first beat of a set, a partition that the set uses without a credit
+  or without ``in_ready``.
+
+In every testbench run the assertion ``e0_hold_cause`` checks that the oldest
+beat stays only for one of these reasons, ``e0_hold_kept`` that a bubble, a
+close beat or the throttle does hold it, ``e0_bubble_single`` that a bubble
+lasts one cycle, and ``e0_to_e1_latency`` that every beat that leaves E0 is in
+the broadcast registers at the next edge with its line and data.
+
 7.2 Forwarding
 --------------
 
@@ -771,7 +791,7 @@ Run               Covers
 ================  ===================================================================================================
 workload          sustained 10+4 stripes with four lost at one beat a cycle, throughput figures, activity for power
 random            two seeds, random jobs, interleaved beats, same-line hits 1 and 2 cycles apart, gaps, output stalls
-backpressure      long stalls of ``rebuilt_ready`` until both banks are full
+backpressure      long stalls of ``rebuilt_ready`` until both banks are full, one partition draining alone
 reset_core        core reset alone at minimum length in mid-traffic, from a random state, with the output stalled
 reset_ctrl        ctrl reset alone at its minimum length in mid-traffic
 reset_both        both resets from a random state, and a reset in each cycle of a SETUP and a COMMAND in flight
@@ -794,6 +814,7 @@ model self-test                       field, CRC32C, generator, solver, rebuild 
 floorplan and scan target check       utilization, halos, pin sides, macro orientation, scan chains, routing layers
 scan shift simulation                 a pattern through every chain of the netlist
 four-state reset simulation (Icarus)  no control output unknown after each reset
+testbench at 32 lanes                 the twelve runs with ``LANES`` set to 32 in a copy of the sources
 flat timing across the hierarchy      both netlists with their parasitics in one session
 targets not measured by sign-off      insertion split, stage margins, correlation, SLVT share, hold-buffer share, outline
 ====================================  ===================================================================================

@@ -1136,6 +1136,34 @@ module ingress
   parked_gate_ahead : assert property (@(posedge core_clk) disable iff (core_reset || core_reset_early || !core_rst_n)
     head_waits |-> parked_open_gate);
 
+  // A beat stays in E0 only behind an older beat, for a stall from flops, or
+  // as the first beat of a set while a partition that it uses has no credit
+  // or no in_ready. The last cause is restated here from the job's fields.
+  logic head_short;
+  logic parked_short;
+
+  assign head_short   = head.first && !set_open && job_usable && head_used
+                     && |(head_partitions & ~(partition_ready & {credit[3] != 2'd0, credit[2] != 2'd0, credit[1] != 2'd0, credit[0] != 2'd0}));
+  assign parked_short = parked_usable
+                     && |(parked.partitions & ~(partition_ready & {credit[3] != 2'd0, credit[2] != 2'd0, credit[1] != 2'd0, credit[0] != 2'd0}));
+
+  e0_hold_cause : assert property (@(posedge core_clk) disable iff (core_reset)
+    (head_valid && !consume) |-> (bubble_request || close_request || throttle || (pending ? parked_short : head_short)));
+
+  // A stall from flops always holds the oldest beat, and a bubble lasts one cycle
+  e0_hold_kept : assert property (@(posedge core_clk) disable iff (core_reset)
+    (bubble_request || close_request || throttle) |-> !consume);
+
+  e0_bubble_single : assert property (@(posedge core_clk) disable iff (core_reset)
+    bubble_request |=> !bubble_request);
+
+  // Every beat that leaves E0 is in the broadcast registers at the next edge
+  e0_to_e1_latency : assert property (@(posedge core_clk) disable iff (core_reset)
+    $past(beat_open || beat_accept)
+    |-> (in_valid == $past(beat_open ? opener_partitions : set_partitions))
+     && (in_line == {PARTITIONS{$past(pending ? 6'd0 : head.offset)}})
+     && (in_data == {PARTITIONS{$past(head_data)}}));
+
   // Port to partition input, E0 to E2
   // Only a beat that enters an empty head and is taken at the next edge is
   // checked. A wait in E0 behind another beat or for a stall is contention.

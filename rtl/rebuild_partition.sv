@@ -303,9 +303,11 @@ module rebuild_partition
       .drain_data          (drain_data[64*slice +: 64])
     );
 
-    // E2 to macro write at E5, E6 for the second group with 32 lanes
+    // E2 to macro write at E5, E6 for the second group with 32 lanes. A
+    // reset within those edges drops the beat.
     e2_to_write_latency : assert property (@(posedge core_clk) disable iff (core_reset)
       $past(in_valid, 3 + GROUP)
+      && !$past(core_reset, 1) && !$past(core_reset, 2) && !$past(core_reset, 3) && !$past(core_reset, 3 + GROUP)
       |-> (control.write == (2'b01 << $past(fill_bank, 3 + GROUP)))
        && (control.write_line == $past(in_line, 3 + GROUP)));
   end
@@ -375,5 +377,31 @@ module rebuild_partition
   always_ff @(posedge core_clk) begin
     in_ready <= !core_reset && !(&bank_busy_next);
   end
+
+  // ---------------------------------------------------------------------------
+  // Bank assertion
+  // ---------------------------------------------------------------------------
+
+  // Sets held, counted at the ports from the first beat of a set to the edge
+  // after its line 63 is taken, when the drain releases the bank. in_ready
+  // must be high exactly while fewer than two are held.
+  logic [1:0] sets_held;
+  logic       set_filling;
+  logic       last_line_taken;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      sets_held       <= '0;
+      set_filling     <= 1'b0;
+      last_line_taken <= 1'b0;
+    end else begin
+      sets_held       <= sets_held + 2'(in_valid && !set_filling) - 2'(last_line_taken);
+      set_filling     <= in_valid ? !in_last : set_filling;
+      last_line_taken <= out_valid && out_ready && (out_line == 6'd63);
+    end
+  end
+
+  in_ready_banks : assert property (@(posedge core_clk) disable iff (core_reset || $past(core_reset) || !core_rst_n)
+    in_ready == (sets_held < 2'd2));
 
 endmodule

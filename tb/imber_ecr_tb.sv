@@ -290,6 +290,7 @@ module imber_ecr_tb;
   longint       chunk_done_edges[4][$];
   longint       output_beats_taken = 0;
   bit           hold_pending       = 1'b0;
+  bit           flow_pending       = 1'b0;
   logic [560:0] held_beat          = '0;
 
   // fragment input
@@ -737,6 +738,10 @@ module imber_ecr_tb;
       end
       hold_pending = core_reset_applied && core_rst_n && core_low_run == 0 &&
                      rebuilt_valid === 1'b1 && rebuilt_ready === 1'b0;
+
+      // output busy while a chunk is under way, after each beat taken
+      if (flow_pending && core_rst_n && core_low_run == 0 && rebuilt_valid !== 1'b1)
+        fail("rebuilt_valid low in the cycle after a beat was taken, with a chunk under way");
       held_beat    = {rebuilt_data, rebuilt_job, rebuilt_index, rebuilt_offset, rebuilt_crc, rebuilt_error};
 
       // fragment handshake
@@ -768,6 +773,11 @@ module imber_ecr_tb;
       // rebuilt handshake
       if (rebuilt_valid === 1'b1 && rebuilt_ready && core_reset_applied && core_low_run < 2 && !quiet)
         check_output_beat();
+      flow_pending = 1'b0;
+      if (rebuilt_valid === 1'b1 && rebuilt_ready && core_reset_applied && core_rst_n && core_low_run == 0)
+        foreach (head_line[p])
+          if (head_line[p] != 0)
+            flow_pending = 1'b1;
 
       if (!core_rst_n) begin
         core_low_run++;
@@ -1827,6 +1837,20 @@ module imber_ecr_tb;
       ready_mode = READY_HIGH;
       wait_quiet("backpressure random");
       checkpoint("backpressure random");
+
+      // one partition draining alone through short output stalls, so that
+      // no other drain fills a gap in its output
+      ready_mode         = READY_RANDOM;
+      ready_high_percent = 50;
+      ready_burst_max    = 6;
+      for (int n = 0; n < 3; n++) begin
+        stage_set(2, random_range(0, 3), 0);
+        release_staged();
+      end
+      wait_sent("backpressure one drain");
+      ready_mode = READY_HIGH;
+      wait_quiet("backpressure one drain");
+      checkpoint("backpressure one drain");
     endtask
 
     // =========================================================================

@@ -53,8 +53,8 @@ Port              Requirement
 ``core_clk``      943 ps (1.06 GHz) in func, 10 ns in shift
 ``ctrl_clk``      1,886 ps from the chip divider of the same source as ``core_clk``, rising edges
                   aligned with every second rising edge of ``core_clk``, 10 ns in shift
-``core_rst_n``    active low, synchronous to ``core_clk``, at least 8 ``core_clk`` cycles
-``ctrl_rst_n``    active low, synchronous to ``ctrl_clk``, at least 8 ``ctrl_clk`` cycles
+``core_rst_n``    active low, synchronous to ``core_clk``, at least 3 ``core_clk`` cycles
+``ctrl_rst_n``    active low, synchronous to ``ctrl_clk``, at least 3 ``ctrl_clk`` cycles
 ================  ===============================================================================
 
 Both clocks must run while either reset is applied, because no flop in the

@@ -178,8 +178,8 @@ JOB_STATE are read the same way.
 5.1 Lengths
 -----------
 
-``core_rst_n`` must be held low for at least 8 ``core_clk`` cycles and
-``ctrl_rst_n`` for at least 8 ``ctrl_clk`` cycles. The two can be asserted and
+``core_rst_n`` must be held low for at least 3 ``core_clk`` cycles and
+``ctrl_rst_n`` for at least 3 ``ctrl_clk`` cycles. The two can be asserted and
 released in any order and at any time, also in the middle of a transfer between
 the clocks.
 

@@ -79,7 +79,7 @@ registered reset ORed into its enable, and its latch is open during the low
 phase before each rising edge, so a gated flop takes the reset at the same edge
 as a free-running one.
 
-The minimum lengths are 8 ``core_clk`` cycles for ``core_rst_n`` and 8
+The minimum lengths are 3 ``core_clk`` cycles for ``core_rst_n`` and 3
 ``ctrl_clk`` cycles for ``ctrl_rst_n`` (Imber-ECR interface, section 5.1). The
 needs behind them are counted in the following table, in edges of the reset's
 own clock at which the port is sampled low.
@@ -106,8 +106,15 @@ reset clears ``command_toggle`` at its second edge, and the core must copy the
 cleared value while ``ctrl_reset_flag`` is still high, which takes a third edge.
 The core's own flops clear after its two reset registers, at the third edge,
 and the flag, taken from the first register, is seen by the ctrl side within
-the two edges after it, also by the third edge. Eight cycles therefore leave
-five spare edges in each domain, and the minimum lengths stay as specified.
+the two edges after it, also by the third edge. Each minimum is therefore the
+longest chain, three edges of the reset's own clock.
+
+The testbench applies every reset at these lengths. With a core reset of two
+cycles it fails: a SETUP that meets the reset can leave its job valid, because
+the ctrl side need not see ``core_reset_flag`` at either of its edges, and the
+clearing of the counters can raise the set-done interrupt (``reset_both`` in
+every run, ``reset_core`` in two of 30 seeds). With a ctrl reset of two cycles
+no run failed, so the third ctrl edge rests on the count above alone.
 
 2.3 Effect of each reset
 ------------------------

@@ -401,7 +401,8 @@ module rebuild_partition
     end
   end
 
-  in_ready_banks : assert property (@(posedge core_clk) disable iff (core_reset || $past(core_reset) || !core_rst_n)
-    in_ready == (sets_held < 2'd2));
+  in_ready_banks : assert property (@(posedge core_clk) disable iff (core_reset)
+    $past(core_rst_n && !core_reset, 1) && $past(core_rst_n && !core_reset, 2)
+    |-> (in_ready == (sets_held < 2'd2)));
 
 endmodule

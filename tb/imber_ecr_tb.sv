@@ -58,8 +58,8 @@ module imber_ecr_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_LOW    = 2;
 
-  localparam int CORE_RESET_CYCLES     = 8;
-  localparam int CTRL_RESET_CYCLES     = 8;
+  localparam int CORE_RESET_CYCLES     = 3;
+  localparam int CTRL_RESET_CYCLES     = 3;
   localparam int SETUP_LIMIT           = 4000;
   localparam int READY_RECOVERY_CYCLES = 20;
   localparam int SKID_LIMIT            = 4;

@@ -127,7 +127,9 @@ read-only register, a write or read outside the map, and a refused command
 return SLVERR and change nothing. The responses of SETUP and COMMAND wait until
 the core side has answered (section 7.2), which takes a few cycles. Reserved
 bits read as zero, a read of SETUP or COMMAND returns zero, and address bits
-1 and 0 are ignored.
+1 and 0 are ignored. ``s_axi_rdata`` and ``s_axi_rresp`` change only when a
+read response begins, and they are zero (OKAY) during a ctrl reset and until
+the next response.
 
 4.2 Register map
 ----------------

@@ -232,6 +232,8 @@ module imber_ecr_tb;
   int           core_high_run      = 0;
   int           ctrl_low_run       = 0;
   int           ctrl_high_run      = 0;
+  bit           read_idle          = 1'b0;
+  logic [33:0]  read_held          = '0;
   bit           core_reset_applied = 1'b0;
   bit           ctrl_reset_applied = 1'b0;
   int           core_resets_seen   = 0;
@@ -797,6 +799,15 @@ module imber_ecr_tb;
                     s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0 || irq !== 1'b0))
         fail($sformatf("AXI4-Lite outputs not low during ctrl reset or in the first cycle after it: awready %b wready %b arready %b bvalid %b rvalid %b irq %b",
                        s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, irq));
+
+      // read data and response: zero from a ctrl reset on, and changed only
+      // by a new response
+      if (quiet && (s_axi_rdata !== 32'h0 || s_axi_rresp !== 2'b00))
+        fail($sformatf("read data %08x response %0d during ctrl reset or in the first cycle after it", s_axi_rdata, s_axi_rresp));
+      if (read_idle && ctrl_rst_n && s_axi_rvalid === 1'b0 && {s_axi_rdata, s_axi_rresp} !== read_held)
+        fail($sformatf("read data or response changed with rvalid low: %09x to %09x", read_held, {s_axi_rdata, s_axi_rresp}));
+      read_idle = ctrl_reset_applied && ctrl_rst_n && ctrl_low_run == 0 && s_axi_rvalid === 1'b0;
+      read_held = {s_axi_rdata, s_axi_rresp};
 
       if (!ctrl_rst_n && ctrl_low_run == 0)
         model_ctrl_reset();
@@ -2074,6 +2085,13 @@ module imber_ecr_tb;
         check_irq("ctrl reset during setup");
         check_ctrl_registers_cleared("ctrl reset during setup");
       end
+
+      // after a read outside the map, whose error must not come back after the reset
+      read_register(12'h040, value, response);
+      if (response !== SLVERR)
+        fail("bench: read outside the map answered OKAY");
+      apply_ctrl_reset(CTRL_RESET_CYCLES, first_edge, release_edge);
+      repeat (4) @(posedge ctrl_clk);
 
       // in each cycle of a register read and of a register write
       for (int delay = 0; delay < 5; delay++) begin

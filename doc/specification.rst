@@ -563,7 +563,10 @@ a beat while ``out_ready`` is low without losing one, and the bank is idle once
 line 63 has been taken. A one-beat skid register beside the output register
 absorbs the beat in flight when ``out_ready`` falls, so the macro read enables
 and the line counter move on registered state and ``out_ready`` reaches only
-flops and gate enables.
+flops and gate enables. A fetched line enters an empty staging register at the
+next edge, also while the skid register is full, so the drain holds four lines
+when ``out_ready`` falls and resumes without a gap. The assertion
+``drain_stage_fill`` checks this in every testbench run.
 
 The egress arbiter takes one beat a cycle from the partitions with
 ``out_valid``, in round-robin order, into its output register at the east edge,

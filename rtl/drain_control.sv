@@ -317,4 +317,14 @@ module drain_control
     drain_end_bank <= out_bank;
   end
 
+  // ---------------------------------------------------------------------------
+  // Stage assertion
+  // ---------------------------------------------------------------------------
+
+  // A fetched line enters an empty staging register at the next edge, also
+  // while the skid register is full, so that the drain holds four lines when
+  // out_ready falls and resumes without a gap
+  drain_stage_fill : assert property (@(posedge clk) disable iff (reset)
+    fetched_valid && !staged_valid |=> staged_valid);
+
 endmodule

@@ -1862,6 +1862,25 @@ module imber_ecr_tb;
       ready_mode = READY_HIGH;
       wait_quiet("backpressure one drain");
       checkpoint("backpressure one drain");
+
+      // a stall of six cycles at each point around the boundary between two
+      // chunks of one partition, with the second set already complete
+      for (int delay = 52; delay < 68; delay++) begin
+        ready_mode = READY_LOW;
+        for (int n = 0; n < 2; n++) begin
+          stage_set(2, SEQUENTIAL, 0);
+          release_staged();
+        end
+        wait_sent("backpressure boundary");
+        wait_cycles(30);
+        ready_mode = READY_HIGH;
+        wait_cycles(delay);
+        ready_mode = READY_LOW;
+        wait_cycles(6);
+        ready_mode = READY_HIGH;
+        wait_quiet("backpressure boundary");
+      end
+      checkpoint("backpressure boundary");
     endtask
 
     // =========================================================================

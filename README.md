@@ -99,8 +99,8 @@ lock,design,bench,coverage,mutants` on the top and `--only
 lock,design,bench,coverage` on the partition, the model selftest, the partition
 through global placement, `signoff run --early` on both levels, the floorplan
 check, the scan shift simulation of the placed partition, the four-state reset
-simulation of the top, and the bad-input cases of the project's own checks. It
-ends with a line `N passed, M failed`.
+simulation of the top, the bench at 32 lanes, and the bad-input cases of the
+project's own checks. It ends with a line `N passed, M failed`.
 
 Flow stages: `make tech`, `make synth|floorplan|gpl|place|cts|grt|route|final|gds
 BLOCK=rebuild_partition|imber_ecr`, `make abstract BLOCK=rebuild_partition`
@@ -123,6 +123,7 @@ each has a `-bad` target that passes only when the check fails on a bad input.
 | `check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, routing layers |
 | `check-scan` | flushes patterns through every scan chain of a stage netlist |
 | `check-reset-x` | four-state reset simulation of the top in Icarus: no control output unknown after each reset |
+| `check-lanes` | the twelve bench runs with `LANES` set to 32 in a copy of the sources |
 | `check-timing-flat` | both netlists with their extracted parasitics, SS and FF, func and shift |
 | `check-insertion` | insertion delay and skew to every flop and macro, measured flat |
 | `check-correlation` | estimated against extracted slack on the 1,000 worst setup endpoints |

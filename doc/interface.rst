@@ -238,7 +238,9 @@ high for any time and may change the beat while ``frag_ready`` is low.
 within 20 cycles once the reason has gone.
 
 * no bank is free for a new chunk set in a partition that it needs (the beat
-  waits until a drain has ended)
+  waits until a drain has ended; once the line 63 that held the last such bank
+  is taken at the rebuilt output, the next beat offered is taken at the third
+  edge after that one)
 * a coefficient write has waited 16 cycles for its macro (one cycle)
 * a command must close the open set (one cycle)
 

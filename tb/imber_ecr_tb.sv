@@ -62,6 +62,7 @@ module imber_ecr_tb;
   localparam int CTRL_RESET_CYCLES     = 3;
   localparam int SETUP_LIMIT           = 4000;
   localparam int READY_RECOVERY_CYCLES = 20;
+  localparam int BANK_RESUME_EDGES     = 3;
   localparam int SKID_LIMIT            = 4;
   localparam int PIPELINE_LIMIT        = 7;
   localparam int STRIPE_CYCLES_64      = 640;
@@ -1834,6 +1835,9 @@ module imber_ecr_tb;
           reason_gone = chunk_done_edges[p][done_before[p]];
       if (resume_edge > reason_gone + READY_RECOVERY_CYCLES + 1)
         fail($sformatf("input resumed %0d cycles after the first drains ended", resume_edge - reason_gone));
+      if (resume_edge != reason_gone + BANK_RESUME_EDGES)
+        fail($sformatf("input resumed %0d edges after the last line 63 that held a bank, expected %0d",
+                       resume_edge - reason_gone, BANK_RESUME_EDGES));
       checkpoint("backpressure fill");
 
       // long random low periods on the output, mixed lost counts

@@ -238,9 +238,13 @@ high for any time and may change the beat while ``frag_ready`` is low.
 within 20 cycles once the reason has gone.
 
 * no bank is free for a new chunk set in a partition that it needs (the beat
-  waits until a drain has ended; once the line 63 that held the last such bank
-  is taken at the rebuilt output, the next beat offered is taken at the third
-  edge after that one)
+  waits until a drain has ended)
+
+A bank is free once its line 63 has passed into the output register or the
+skid register of the rebuilt output, which can be before that line is taken
+while ``rebuilt_ready`` is low. When ``rebuilt_ready`` is high in the cycles
+before the line 63 that frees the last bank needed is taken, the next beat
+offered is taken at the third edge after the edge that takes that line.
 * a coefficient write has waited 16 cycles for its macro (one cycle)
 * a command must close the open set (one cycle)
 

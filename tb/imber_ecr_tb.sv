@@ -1853,15 +1853,33 @@ module imber_ecr_tb;
       wait_quiet("backpressure random");
       checkpoint("backpressure random");
 
-      // one partition draining alone through short output stalls, so that
-      // no other drain fills a gap in its output
+      // One partition draining alone, first at full rate until the third set
+      // has found a bank of partition 0, then through short output stalls, so
+      // that no other drain fills a gap in its output
+      ready_mode      = READY_LOW;
+      accepted_before = accepted_beats;
+      for (int n = 0; n < 3; n++) begin
+        stage_set(2, SEQUENTIAL, 0);
+        release_staged();
+      end
+      wait_accepted(accepted_before + 2 * 192, "backpressure one drain fill");
+      wait_cycles(40);
+      if (frag_ready !== 1'b0)
+        fail("bench: the third set of job 2 is not waiting for a bank");
+      held           = accepted_beats;
+      done_before[0] = chunk_done_edges[0].size();
+      ready_mode     = READY_HIGH;
+      while (accepted_beats == held)
+        @(negedge core_clk);
+      resume_edge = last_accept_edge;
+      if (chunk_done_edges[0].size() == done_before[0])
+        fail("input resumed before partition 0's line 63 was taken");
+      else if (resume_edge != chunk_done_edges[0][done_before[0]] + BANK_RESUME_EDGES)
+        fail($sformatf("input resumed %0d edges after partition 0's line 63, expected %0d",
+                       resume_edge - chunk_done_edges[0][done_before[0]], BANK_RESUME_EDGES));
       ready_mode         = READY_RANDOM;
       ready_high_percent = 50;
       ready_burst_max    = 6;
-      for (int n = 0; n < 3; n++) begin
-        stage_set(2, random_range(0, 3), 0);
-        release_staged();
-      end
       wait_sent("backpressure one drain");
       ready_mode = READY_HIGH;
       wait_quiet("backpressure one drain");

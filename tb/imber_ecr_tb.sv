@@ -1853,30 +1853,35 @@ module imber_ecr_tb;
       wait_quiet("backpressure random");
       checkpoint("backpressure random");
 
-      // One partition draining alone, first at full rate until the third set
-      // has found a bank of partition 0, then through short output stalls, so
-      // that no other drain fills a gap in its output
+      // One partition draining alone. Five sets wait in turn for a bank of
+      // partition 0, and each time the output runs at full rate until the
+      // waiting set has found its bank, so that the resume edge holds for
+      // both banks and for a bank freed while the other holds a set. The
+      // output then stalls at random, so that no other drain fills a gap.
       ready_mode      = READY_LOW;
       accepted_before = accepted_beats;
-      for (int n = 0; n < 3; n++) begin
+      for (int n = 0; n < 5; n++) begin
         stage_set(2, SEQUENTIAL, 0);
         release_staged();
       end
       wait_accepted(accepted_before + 2 * 192, "backpressure one drain fill");
-      wait_cycles(40);
-      if (frag_ready !== 1'b0)
-        fail("bench: the third set of job 2 is not waiting for a bank");
-      held           = accepted_beats;
-      done_before[0] = chunk_done_edges[0].size();
-      ready_mode     = READY_HIGH;
-      while (accepted_beats == held)
-        @(negedge core_clk);
-      resume_edge = last_accept_edge;
-      if (chunk_done_edges[0].size() == done_before[0])
-        fail("input resumed before partition 0's line 63 was taken");
-      else if (resume_edge != chunk_done_edges[0][done_before[0]] + BANK_RESUME_EDGES)
-        fail($sformatf("input resumed %0d edges after partition 0's line 63, expected %0d",
-                       resume_edge - chunk_done_edges[0][done_before[0]], BANK_RESUME_EDGES));
+      for (int wait_number = 0; wait_number < 3; wait_number++) begin
+        ready_mode = READY_LOW;
+        wait_cycles(wait_number == 0 ? 40 : 260);
+        if (frag_ready !== 1'b0)
+          fail($sformatf("bench: set %0d of job 2 is not waiting for a bank", wait_number + 3));
+        held           = accepted_beats;
+        done_before[0] = chunk_done_edges[0].size();
+        ready_mode     = READY_HIGH;
+        while (accepted_beats == held)
+          @(negedge core_clk);
+        resume_edge = last_accept_edge;
+        if (chunk_done_edges[0].size() == done_before[0])
+          fail("input resumed before partition 0's line 63 was taken");
+        else if (resume_edge != chunk_done_edges[0][done_before[0]] + BANK_RESUME_EDGES)
+          fail($sformatf("input resumed %0d edges after partition 0's line 63, expected %0d",
+                         resume_edge - chunk_done_edges[0][done_before[0]], BANK_RESUME_EDGES));
+      end
       ready_mode         = READY_RANDOM;
       ready_high_percent = 50;
       ready_burst_max    = 6;

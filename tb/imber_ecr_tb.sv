@@ -1867,7 +1867,7 @@ module imber_ecr_tb;
       wait_accepted(accepted_before + 2 * 192, "backpressure one drain fill");
       for (int wait_number = 0; wait_number < 3; wait_number++) begin
         ready_mode = READY_LOW;
-        wait_cycles(wait_number == 0 ? 40 : 260);
+        wait_cycles(wait_number == 0 ? 40 : 200 * 64 / lanes + 60);
         if (frag_ready !== 1'b0)
           fail($sformatf("bench: set %0d of job 2 is not waiting for a bank", wait_number + 3));
         held           = accepted_beats;

@@ -70,10 +70,6 @@ not yet answered.
   two cycles after a stall at a chunk boundary, survives the bench. Only the
   assertion ``drain_stage_fill`` catches it, and mutant runs leave assertions
   out.
-- The partition's survivor that clears one bit of ``bank_busy_next`` survives
-  the exact resume check of ``backpressure``, which the same mutant made by
-  hand fails. A resume check in the phase where partition 0 drains alone
-  failed on the design in 7 of 20 seeds and was taken out unexplained (R18).
 - ``make check-lanes`` runs the bench at 32 lanes on a copy of the sources,
   outside the sign-off command. Only 64 lanes is synthesized.
 - The stage-margin check reads the flow's summary reports, and the final one

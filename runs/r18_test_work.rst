@@ -5,7 +5,8 @@ R18: mutant survivors, 32 lanes, latency under contention and resets
 The testbench and the RTL assertions were extended on the RTL of R17 to answer
 the known weaknesses of the checks. The partition's logic is unchanged, and
 its RTL gained assertions only. The figures come from ``signoff run --only
-bench,coverage,mutants`` on both levels (commit ``41af7c6``), from
+bench,coverage,mutants`` on both levels (commit ``0147fe0``, whose bench
+differs from the last commit only in a wait that scales with 32 lanes), from
 ``make check-lanes``, ``check-lanes-bad`` and ``check-reset-x``, and from
 seeded runs of the bench outside the sign-off command.
 
@@ -26,7 +27,8 @@ top    ``read_handshake`` stuck at 1 in ``read_error``        caught      read d
                                                                           before a ctrl reset
 part.  slice gate test enable inverted                        equivalent  as ``active`` stuck at 1
 part.  slice reset stuck at 0 in two slice gate enables       equivalent  see below
-part.  one bit of ``bank_busy_next``                          survives    see below
+part.  one bit of ``bank_busy_next``                          caught      exact resume edge, three bank waits of
+                                                                          partition 0 in ``backpressure``
 part.  ``skid_valid`` stuck at 1 in ``staged_free``           caught      output flow check of the bench
 part.  ``!staged_valid`` stuck at 0 in ``staged_free``        survives    delays the next chunk after a stall at a
                                                                           chunk boundary, see below
@@ -46,8 +48,8 @@ A slice's registers (S, M, W and the forwarding selects) have no reset. A beat
 uses only values that were loaded while it or one of the two beats ahead of it
 was in E2 to E4, when the slice gate is open anyway. A gate that is open in
 more cycles, or that stays closed in a reset, changes only values that no
-later beat reads before it loads them again. The sign-off command could not
-prove these four within its time, because the top is large.
+later beat reads before it loads them again. The sign-off command proved
+none of these six within its time, because the design is large.
 
 The mutant runs simulate a netlist of the RTL without its assertions, so
 only the bench's own checks at the ports can catch a mutant. Three such checks
@@ -63,13 +65,16 @@ bench also fails when ``rebuilt_valid`` falls after a beat was taken while a
 chunk is under way (interface, section 8), which the survivor that halves one
 drain's rate breaks once ``backpressure`` lets one partition drain alone.
 
-The ``bank_busy_next`` survivor frees bank 0 of a partition in every cycle.
-Made by hand in all four partitions, it fails the exact resume edge of
-``backpressure``, but the sign-off command's mutant survives that run, and
-the difference was not analysed. A check of the resume edge in the phase in
-which partition 0 drains alone failed on the design itself in 7 of 20 seeds
-(input resumed with no chunk of partition 0 drained), and was taken out again
-before it was understood. This is listed as open.
+The ``bank_busy_next`` survivor clears bank 0 at every drain end, also at the
+end of a bank-1 drain while bank 0 holds a set. It shows only at a later wait
+for bank 0, which then resumes one edge early. ``backpressure`` now lets five
+sets of a job with one lost fragment wait in turn for a bank of partition 0
+and checks each resume edge. A first version of that check failed on the
+design in 7 of 20 seeds, because it counted from the line 63 taken at the
+rebuilt port while the output was stalled. A bank frees when its line 63
+passes into the egress registers, which can come first, so the interface
+now states the rule with ``rebuilt_ready`` high, and the check releases the
+output at full rate before each resume.
 
 The remaining survivor makes the staging register wait for the skid register.
 After an output stall that meets the boundary between two chunks of one
@@ -160,7 +165,7 @@ The sign-off runs gave the following figures.
 Level      Bench            Coverage (lines, branches)  Mutants before      Mutants after
 =========  ===============  ==========================  ==================  ==================
 top        16 of 16 items   99.8%, 99.5%                28 of 30, 18 of 20  28 of 30, 19 of 20
-partition  15 of 15 items   100%, 100%                  27 of 30, 16 of 20  27 of 30, 18 of 20
+partition  15 of 15 items   100%, 100%                  27 of 30, 16 of 20  28 of 30, 18 of 20
 =========  ===============  ==========================  ==================  ==================
 
 The figures before are the partition's draw of the same RTL run with the
@@ -171,9 +176,7 @@ runs at 32 lanes and ``check-lanes-bad`` fails 12 of 12, and
 The following stays open:
 
 - the six survivors argued equivalent above are not proved;
-- the ``bank_busy_next`` and staging survivors of the partition's draw
-  survive the bench, and the failures of the partition-0 resume check are
-  not explained;
+- the staging survivor of the partition's draw survives the bench;
 - no run lets a first beat reach the head while only partitions that its set
   does not use lack a credit;
 - no run fails with a ctrl reset of two cycles, so the third ctrl edge of the

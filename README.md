@@ -52,7 +52,7 @@ in the following table.
 | Throughput, 10+4 stripe at 64 lanes | 640 cycles | 640 cycles (`FIGURE stripe_cycles 640`, `FIGURE lanes 64`) | R11 |
 | Testbench, twelve runs | BENCH PASS | 12 of 12 pass, 16 of 16 sign-off items; 12 of 12 at 32 lanes | R18 |
 | Coverage from the bench | 90% lines and branches | 99.8% lines, 99.5% branches (top); 100% (partition) | R18 |
-| Mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 19 of 20, partition 27 of 30 and 18 of 20, 8 survivors listed | R18 |
+| Mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 19 of 20, partition 28 of 30 and 18 of 20, 7 survivors listed | R18 |
 | Port-to-write latency | at most 7 cycles | 6 cycles, held by two assertions in every bench run | R11 |
 | Partition cells | about 26,000 | 25,512 in the synthesis netlist as sign-off counts them (LANES 64, the upper bound); 31,390 routed | R12 |
 | Top cells | about 17,000 (34,000 locked) | 42,859 at synthesis | R17 |

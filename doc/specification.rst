@@ -851,15 +851,17 @@ figures before and after. Coverage and the mutants are judged on every landing.
 
 The changes made since the freeze are listed in the following table.
 
-================  =========================================================  =====================================================
-Commits           Reason                                                     Change
-================  =========================================================  =====================================================
-8b9fce9, 808216f  R15 tree stage: setup -110.1 ps at SS on the enable of     every gate enable of the top from flops: head tags
-                  ``u_ingress.u_head_gate``, and below the 40 ps margin on   advance on stalls from flops with a pending opener
-                  the entry, second, egress output and skid gates            for the credit wait (sections 6 and 6.1), entry and
-                                                                             second gates on a copy of ``frag_ready``, egress
-                                                                             gates on the skid flag and the grant (section 7.3)
-================  =========================================================  =====================================================
+=========================  =========================================================  =====================================================
+Commits                    Reason                                                     Change
+=========================  =========================================================  =====================================================
+8b9fce9, 808216f           R15 tree stage: setup -110.1 ps at SS on the enable of     every gate enable of the top from flops: head tags
+                           ``u_ingress.u_head_gate``, and below the 40 ps margin on   advance on stalls from flops with a pending opener
+                           the entry, second, egress output and skid gates            for the credit wait (sections 6 and 6.1), entry and
+                                                                                      second gates on a copy of ``frag_ready``, egress
+                                                                                      gates on the skid flag and the grant (section 7.3)
+b24b626, 25aa3ed, cded7e3  known weaknesses of the checks (R18): latency under        assertions only, and the registers that count the
+                           contention, ``in_ready``, reset length, drain stages       sets held for ``in_ready_banks``, which drive no logic
+=========================  =========================================================  =====================================================
 
-The change leaves the behaviour at the ports as it was. Its figures are in
-run R17.
+The changes leave the behaviour at the ports as it was. Their figures are in
+runs R17 and R18.

@@ -336,9 +336,9 @@ minimum lengths are those of the Imber-ECR interface, section 5.1.
 ================  ============  =====================  =====================================
 Port              Clock         Minimum length         Registered inside
 ================  ============  =====================  =====================================
-``core_rst_n``    ``core_clk``  8 ``core_clk`` cycles  twice, once at the top beside each
+``core_rst_n``    ``core_clk``  3 ``core_clk`` cycles  twice, once at the top beside each
                                                        partition and once in the partition
-``ctrl_rst_n``    ``ctrl_clk``  8 ``ctrl_clk`` cycles  once
+``ctrl_rst_n``    ``ctrl_clk``  3 ``ctrl_clk`` cycles  once
 ================  ============  =====================  =====================================
 
 Both resets are active low and are sampled by their own clock within the

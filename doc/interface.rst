@@ -127,7 +127,9 @@ read-only register, a write or read outside the map, and a refused command
 return SLVERR and change nothing. The responses of SETUP and COMMAND wait until
 the core side has answered (section 7.2), which takes a few cycles. Reserved
 bits read as zero, a read of SETUP or COMMAND returns zero, and address bits
-1 and 0 are ignored.
+1 and 0 are ignored. ``s_axi_rdata`` and ``s_axi_rresp`` change only when a
+read response begins, and they are zero (OKAY) during a ctrl reset and until
+the next response.
 
 4.2 Register map
 ----------------
@@ -178,8 +180,8 @@ JOB_STATE are read the same way.
 5.1 Lengths
 -----------
 
-``core_rst_n`` must be held low for at least 8 ``core_clk`` cycles and
-``ctrl_rst_n`` for at least 8 ``ctrl_clk`` cycles. The two can be asserted and
+``core_rst_n`` must be held low for at least 3 ``core_clk`` cycles and
+``ctrl_rst_n`` for at least 3 ``ctrl_clk`` cycles. The two can be asserted and
 released in any order and at any time, also in the middle of a transfer between
 the clocks.
 
@@ -237,6 +239,12 @@ within 20 cycles once the reason has gone.
 
 * no bank is free for a new chunk set in a partition that it needs (the beat
   waits until a drain has ended)
+
+A bank is free once its line 63 has passed into the output register or the
+skid register of the rebuilt output, which can be before that line is taken
+while ``rebuilt_ready`` is low. When ``rebuilt_ready`` is high in the cycles
+before the line 63 that frees the last bank needed is taken, the next beat
+offered is taken at the third edge after the edge that takes that line.
 * a coefficient write has waited 16 cycles for its macro (one cycle)
 * a command must close the open set (one cycle)
 
@@ -361,6 +369,11 @@ beats. ``rebuilt_error`` is the same on every beat of a chunk. The output holds
 a beat while ``rebuilt_ready`` is low, and can be held for any time. Input
 stops only when both banks of a partition are full.
 
+Once the first beat of a chunk has left, ``rebuilt_valid`` is high in every
+cycle after a cycle in which a beat was taken, until every chunk that has begun
+has left. The beats may belong to other chunks. A gap between chunks is not
+bounded here.
+
 9. Partition ports
 ==================
 
@@ -400,7 +413,10 @@ and the first beat after each ``in_last`` beat, starts a set in the idle bank,
 which then reads as zero on every line. Each beat adds ``in_coef`` times
 ``in_data`` (byte by byte, in GF(2^8)) into its line of the filling bank. When
 the ``in_last`` beat has been added, that bank drains lines 0 to 63 in order
-and becomes idle when line 63 has been taken. With LANES of 32 the top level
+and becomes idle when line 63 has been taken. ``in_ready`` is high exactly
+while the partition holds fewer than two sets, a set being held from its first
+beat to the edge after its line 63 is taken, and is low in reset and in the
+first cycle after it. With LANES of 32 the top level
 sends a beat at most every second cycle. The top level sends the first beat of
 a set only when it holds a free bank of that partition in its own count
 (section 6.1 of the specification) and ``in_ready`` is high. A set closed

@@ -79,7 +79,7 @@ registered reset ORed into its enable, and its latch is open during the low
 phase before each rising edge, so a gated flop takes the reset at the same edge
 as a free-running one.
 
-The minimum lengths are 8 ``core_clk`` cycles for ``core_rst_n`` and 8
+The minimum lengths are 3 ``core_clk`` cycles for ``core_rst_n`` and 3
 ``ctrl_clk`` cycles for ``ctrl_rst_n`` (Imber-ECR interface, section 5.1). The
 needs behind them are counted in the following table, in edges of the reset's
 own clock at which the port is sampled low.
@@ -106,8 +106,15 @@ reset clears ``command_toggle`` at its second edge, and the core must copy the
 cleared value while ``ctrl_reset_flag`` is still high, which takes a third edge.
 The core's own flops clear after its two reset registers, at the third edge,
 and the flag, taken from the first register, is seen by the ctrl side within
-the two edges after it, also by the third edge. Eight cycles therefore leave
-five spare edges in each domain, and the minimum lengths stay as specified.
+the two edges after it, also by the third edge. Each minimum is therefore the
+longest chain, three edges of the reset's own clock.
+
+The testbench applies every reset at these lengths. With a core reset of two
+cycles it fails: a SETUP that meets the reset can leave its job valid, because
+the ctrl side need not see ``core_reset_flag`` at either of its edges, and the
+clearing of the counters can raise the set-done interrupt (``reset_both`` in
+every run, ``reset_core`` in two of 30 seeds). With a ctrl reset of two cycles
+no run failed, so the third ctrl edge rests on the count above alone.
 
 2.3 Effect of each reset
 ------------------------
@@ -313,6 +320,13 @@ register and ANDed, inside the coefficient store, with the ingress's registered
 of ``read_coef`` go straight to the partitions' ``in_coef``, so the path from
 the macro to each partition's E2 register takes a full cycle.
 
+A first beat that waits for bank credits in the pending opener (section 6.1)
+keeps claiming its macros and reading its word, exactly as it would from the
+head. The ingress then raises ``read_hold`` and gives the beat's own address on
+``hold_address``, which the store selects instead of ``read_address``. Each
+macro address is an AND-OR of the read, held and staged addresses whose selects
+come from flops, so the late read address passes a single gate.
+
 A word from the command channel is staged and enters its macro at an edge at
 which the head beat does not claim that macro. A macro's read data is used only
 in the cycle after its read, so such a write never disturbs a beat. After 16
@@ -329,14 +343,26 @@ register to meet its output budget of 377 ps. It falls when both entries would
 be full, and the second entry takes the beat accepted in the cycle after the
 ingress stalled. The port goes straight into E0 with no logic but the decode
 of the job and fragment index into one-hot form and the compares of the offset
-with 0 and 63, so the 377 ps input budget leaves most of the cycle unused. The
-head tags run on a clock gate whose enable carries the late consume decision,
-while their source, the second entry or the port, is chosen by the occupancy.
-The second entry takes every accepted beat, since ``frag_ready`` is low while
-it holds one that waits. The 512 data bits stay in their entry and are read by
-pointer. The pointer is held
-in eight copies, one for each 64-bit group and kept from merging, because the
-four broadcast copies load every data bit.
+with 0 and 63, so the 377 ps input budget leaves most of the cycle unused.
+
+Every clock gate of the ingress opens on flops alone, because a gate drives up
+to 40 copies spread along the west strip and is clocked ahead of its registers.
+The head tags take their source, the second entry or the port, by the
+occupancy, and move on at every edge at which no stall from flops holds the
+head beat (a core reset, a bubble, a close or the 32-lane throttle). The
+consume decision, which waits for the job lookups and the credit check, reaches
+only the occupancy and the pointers. A first beat that must wait for credits
+is therefore moved out of the head into the pending opener (section 6.1). The
+head load then follows from the occupancy, the pending flag and the stalls
+alone, so ``head_open`` registers it a cycle ahead from their next state, and
+the head gate enable is that register ORed with the reset. The
+two data entries and the second entry are written in every cycle in which
+``frag_ready`` is high, from a kept copy of its register, because the entry at
+the write pointer is free whenever the port is ready. The second entry then
+always holds the last accepted beat. The 512 data bits stay in their entry and
+are read by pointer. The pointer is held in eight copies, one for each 64-bit
+group and kept from merging, because the four broadcast copies load every data
+bit.
 
 6.1 Bank credits
 ----------------
@@ -354,6 +380,19 @@ reached its E2 register and ``in_ready`` has been registered, so the next set
 could open on a bank that is still draining. The credits are counted where the
 decision is taken and have no such delay. ``in_ready`` is still required because
 it shows that the partition is out of reset.
+
+A first beat that would open a set but finds a used partition without a credit
+or without ``in_ready`` moves into the pending opener, with the results of its
+lookups (job, fragment index, macros, slot, lost indices, partitions used and
+used fragments). The beat keeps its E0 entry, so the occupancy and
+``frag_ready`` are those of a beat waiting in the head. While the opener is
+pending no later beat is classified, the head tags follow the beat behind it,
+and the opener is checked again at every edge without a stall from flops. It
+opens its set when every partition that it uses has a credit and ``in_ready``,
+and it is dropped and counted when its job is no longer valid or is claimed,
+invalidated or reset at that edge. Its set, credits, broadcast and CRC state
+are then taken from the opener's registers instead of the head's lookups.
+The behaviour at the ports is that of a beat waiting in the head.
 
 6.2 Classification and set state
 --------------------------------
@@ -466,6 +505,26 @@ holds a beat that meets no contention in E0 to the partition inputs at E2, and
 macro write enable, line and bank at E5 (E6 for the second group with 32
 lanes).
 
+Under contention a beat waits only in E0, and the rest of its path keeps the
+latency above. Its latency from the port is therefore six cycles (seven for
+the second half with 32 lanes) plus the edges at which it stays in E0. The
+oldest beat in E0 stays there only for one of the following reasons, and a
+beat behind it waits for it:
+
+* a core reset;
+* a bubble for a coefficient write, one cycle after 16 cycles of waiting for
+  one word;
+* a close beat, one cycle for each early close;
+* with 32 lanes, the throttle in the cycle after each broadcast;
+* for the first beat of a set, a partition that the set uses without a credit
+  or without ``in_ready``.
+
+In every testbench run the assertion ``e0_hold_cause`` checks that the oldest
+beat stays only for one of these reasons, ``e0_hold_kept`` that a bubble, a
+close beat or the throttle does hold it, ``e0_bubble_single`` that a bubble
+lasts one cycle, and ``e0_to_e1_latency`` that every beat that leaves E0 is in
+the broadcast registers at the next edge with its line and data.
+
 7.2 Forwarding
 --------------
 
@@ -504,17 +563,22 @@ a beat while ``out_ready`` is low without losing one, and the bank is idle once
 line 63 has been taken. A one-beat skid register beside the output register
 absorbs the beat in flight when ``out_ready`` falls, so the macro read enables
 and the line counter move on registered state and ``out_ready`` reaches only
-flops and gate enables.
+flops and gate enables. A fetched line enters an empty staging register at the
+next edge, also while the skid register is full, so the drain holds four lines
+when ``out_ready`` falls and resumes without a gap. The assertion
+``drain_stage_fill`` checks this in every testbench run.
 
 The egress arbiter takes one beat a cycle from the partitions with
 ``out_valid``, in round-robin order, into its output register at the east edge,
 and holds it while ``rebuilt_ready`` is low. A beat granted while the output
 register is full waits in the skid register. The grant (``out_ready``) is a
-one-hot register, and the output register takes a one-hot AND-OR of the four
-drains and the skid register whose selects all come from flops, so a drain pin
-meets one merge and no later mux on its way to the register. ``rebuilt_ready``
-reaches only the two valid flags, the grant registers and the clock gate enable
-of the output register. The register drives ``rebuilt_job`` from
+one-hot register, and the output register takes a one-hot AND-OR of itself,
+the four drains and the skid register, so a drain pin meets one merge and no
+later mux on its way to the register. ``rebuilt_ready`` reaches the two valid
+flags, the grant registers and the load term of those selects. Both clock
+gates open on flops, the output register's on the skid flag or any grant and
+the skid register's on any grant. No drain is granted while the skid register
+holds a beat, so the skid register never loses one. The register drives ``rebuilt_job`` from
 ``out_tag[5:0]``, ``rebuilt_index`` from ``out_tag[9:6]``, ``rebuilt_error``
 from ``out_tag[10]``, ``rebuilt_offset`` from ``out_line`` and ``rebuilt_crc``
 from ``out_crc``.
@@ -745,7 +809,7 @@ Run               Covers
 ================  ===================================================================================================
 workload          sustained 10+4 stripes with four lost at one beat a cycle, throughput figures, activity for power
 random            two seeds, random jobs, interleaved beats, same-line hits 1 and 2 cycles apart, gaps, output stalls
-backpressure      long stalls of ``rebuilt_ready`` until both banks are full
+backpressure      long stalls of ``rebuilt_ready`` until both banks are full, one partition draining alone
 reset_core        core reset alone at minimum length in mid-traffic, from a random state, with the output stalled
 reset_ctrl        ctrl reset alone at its minimum length in mid-traffic
 reset_both        both resets from a random state, and a reset in each cycle of a SETUP and a COMMAND in flight
@@ -768,6 +832,7 @@ model self-test                       field, CRC32C, generator, solver, rebuild 
 floorplan and scan target check       utilization, halos, pin sides, macro orientation, scan chains, routing layers
 scan shift simulation                 a pattern through every chain of the netlist
 four-state reset simulation (Icarus)  no control output unknown after each reset
+testbench at 32 lanes                 the twelve runs with ``LANES`` set to 32 in a copy of the sources
 flat timing across the hierarchy      both netlists with their parasitics in one session
 targets not measured by sign-off      insertion split, stage margins, correlation, SLVT share, hold-buffer share, outline
 ====================================  ===================================================================================
@@ -918,3 +983,20 @@ sign-off run.
 From then on an RTL change needs a reason from a run report, a review finding
 or a failing test. Its commit names the reason, and its run record gives the
 figures before and after. Coverage and the mutants are judged on every landing.
+
+The changes made since the freeze are listed in the following table.
+
+=========================  =========================================================  =====================================================
+Commits                    Reason                                                     Change
+=========================  =========================================================  =====================================================
+8b9fce9, 808216f           R15 tree stage: setup -110.1 ps at SS on the enable of     every gate enable of the top from flops: head tags
+                           ``u_ingress.u_head_gate``, and below the 40 ps margin on   advance on stalls from flops with a pending opener
+                           the entry, second, egress output and skid gates            for the credit wait (sections 6 and 6.1), entry and
+                                                                                      second gates on a copy of ``frag_ready``, egress
+                                                                                      gates on the skid flag and the grant (section 7.3)
+b24b626, 25aa3ed, cded7e3  known weaknesses of the checks (R18): latency under        assertions only, and the registers that count the
+                           contention, ``in_ready``, reset length, drain stages       sets held for ``in_ready_banks``, which drive no logic
+=========================  =========================================================  =====================================================
+
+The changes leave the behaviour at the ports as it was. Their figures are in
+runs R17 and R18.

@@ -117,6 +117,9 @@ module imber_ecr
   logic        coef_read_valid;
   logic [1:0]  coef_read_macro;
   logic [7:0]  coef_read_address;
+  logic        coef_hold;
+  logic        bubble_next;
+  logic [7:0]  coef_hold_address;
   logic        zero_coef;
   logic        coef_write_valid;
   logic [1:0]  coef_write_macro;
@@ -305,6 +308,8 @@ module imber_ecr
     .coef_read_valid    (coef_read_valid),
     .coef_read_macro    (coef_read_macro),
     .coef_read_address  (coef_read_address),
+    .coef_hold          (coef_hold),
+    .coef_hold_address  (coef_hold_address),
     .zero_coef          (zero_coef),
     .coef_write_valid   (coef_write_valid),
     .coef_write_macro   (coef_write_macro),
@@ -312,6 +317,7 @@ module imber_ecr
     .coef_write_data    (coef_write_data),
     .coef_write_done    (coef_write_done),
     .bubble_request     (bubble_request),
+    .bubble_next        (bubble_next),
     .in_valid           (in_valid),
     .in_data            (in_data),
     .in_line            (in_line),
@@ -330,6 +336,8 @@ module imber_ecr
     .read_valid      (coef_read_valid),
     .read_macro      (coef_read_macro),
     .read_address    (coef_read_address),
+    .read_hold       (coef_hold),
+    .hold_address    (coef_hold_address),
     .zero_coef       (zero_coef),
     .read_coef       (in_coef),
     .write_valid     (coef_write_valid),
@@ -337,7 +345,8 @@ module imber_ecr
     .write_address   (coef_write_address),
     .write_data      (coef_write_data),
     .write_done      (coef_write_done),
-    .bubble_request  (bubble_request)
+    .bubble_request  (bubble_request),
+    .bubble_next     (bubble_next)
   );
 
   egress_arbiter u_egress_arbiter (

@@ -28,6 +28,8 @@ R13  rebuild_partition  sign-off, record  +1.5      0         -2.2    0         
 R14  imber_ecr          clock tree        -177.8    --        +4.6    --        --   45,010 (****)  7,746       r14_top_clock_tree
 R15  imber_ecr          final and GDS     -385.4    -91,289   -290.8  0         32   52,441         9,039       r15_top_back_end
 R16  rebuild_partition  views (trial)     +8.4      0         -74.7   0         0    --             4,567       r16_partition_trial
+R17  imber_ecr          synthesis         +124.0    0         --      --        --   42,859         7,660       r17_gate_enable
+R18  both               bench, mutants    --        --        --      --        --   --             --          r18_test_work
 ===  =================  ================  ========  ========  ======  ========  ===  =============  ==========  =============================
 
 (*) from a trial global route of the top after placement, made on a scratch
@@ -40,7 +42,9 @@ The partition has been routed, streamed to GDS and through full sign-off
 runs (R12, R13). The top has its clock tree, is routed and extracted, has
 its GDS and has had its first full sign-off run (R15). Its table figures are
 the flow's own after extraction. R16 was a trial of partition fixes on a scratch copy,
-and none of them is committed.
+and none of them is committed. R17 changed the RTL after the freeze so that
+every clock-gate enable of the top comes from flops, and its slack is that of
+the synthesized netlist without wires.
 
 2. Known weaknesses of the checks
 =================================
@@ -48,22 +52,28 @@ and none of them is committed.
 The following weaknesses of the project's own tests and checks are known and
 not yet answered.
 
-- The mutants of R11 leave four survivors: a job table entry compare stuck at
-  1 for entry 39, the clock of entry 2's clock gate inverted, a slice's
-  ``active`` stuck at 1 (power only) and ``read_handshake`` stuck at 1 in the
-  AXI read error path. The partition's own draw of R12 left seven: a slice
-  gate's test enable inverted, the slice reset stuck at 0 in two gate enables,
-  one bit of ``bank_busy_next``, two terms of the drain's ``staged_free`` and
-  ``out_ready`` stuck at 1 in ``drain_end``.
+- Six mutant survivors are argued equivalent in R18 but not proved: three of
+  the top's draw (a job table entry compare for entry 39, the clock of entry
+  2's gate inverted, a slice's ``active`` stuck at 1) and three of the
+  partition's (a slice gate's test enable inverted, the slice reset stuck at
+  0 in two gate enables).
 - The ``setup_race`` run bounds the input stall of a 12-word setup at four
   cycles, which rests on the slot-to-macro mapping of the coefficient store
   and not on a rule of the interface specification.
-- The four-state reset simulation passes with a reset of two cycles as well,
-  so it does not show that the minimum length of eight cycles is needed.
-- The latency assertions check only beats that enter an empty E0 entry and
-  move on at the next edge (45,292 of 45,388 used beats in the bench).
-- With ``LANES`` set to 32, four bench runs fail on their own checks. Only
-  64 lanes is built and tested.
+- The four-state reset simulation passes with a reset of two cycles, and no
+  bench run fails with a ctrl reset of two cycles, so the third ctrl edge of
+  the three-cycle minimum rests on the count in the specification (R18).
+- No run lets a first beat reach the head while only partitions that its set
+  does not use lack a credit, so a head credit check over all four
+  partitions passes every run (R18).
+- The gap between two chunks of one partition at the rebuilt port is bounded
+  by no rule of the interface, so the partition's survivor that makes the
+  staging register wait for the skid register, which delays the next chunk by
+  two cycles after a stall at a chunk boundary, survives the bench. Only the
+  assertion ``drain_stage_fill`` catches it, and mutant runs leave assertions
+  out.
+- ``make check-lanes`` runs the bench at 32 lanes on a copy of the sources,
+  outside the sign-off command. Only 64 lanes is synthesized.
 - The stage-margin check reads the flow's summary reports, and the final one
   does not say which parasitics it was timed with.
 - The top's scan flush of R15 used the partition's routed database of R12

@@ -58,10 +58,11 @@ module imber_ecr_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_LOW    = 2;
 
-  localparam int CORE_RESET_CYCLES     = 8;
-  localparam int CTRL_RESET_CYCLES     = 8;
+  localparam int CORE_RESET_CYCLES     = 3;
+  localparam int CTRL_RESET_CYCLES     = 3;
   localparam int SETUP_LIMIT           = 4000;
   localparam int READY_RECOVERY_CYCLES = 20;
+  localparam int BANK_RESUME_EDGES     = 3;
   localparam int SKID_LIMIT            = 4;
   localparam int PIPELINE_LIMIT        = 7;
   localparam int STRIPE_CYCLES_64      = 640;
@@ -232,6 +233,8 @@ module imber_ecr_tb;
   int           core_high_run      = 0;
   int           ctrl_low_run       = 0;
   int           ctrl_high_run      = 0;
+  bit           read_idle          = 1'b0;
+  logic [33:0]  read_held          = '0;
   bit           core_reset_applied = 1'b0;
   bit           ctrl_reset_applied = 1'b0;
   int           core_resets_seen   = 0;
@@ -290,6 +293,7 @@ module imber_ecr_tb;
   longint       chunk_done_edges[4][$];
   longint       output_beats_taken = 0;
   bit           hold_pending       = 1'b0;
+  bit           flow_pending       = 1'b0;
   logic [560:0] held_beat          = '0;
 
   // fragment input
@@ -737,6 +741,10 @@ module imber_ecr_tb;
       end
       hold_pending = core_reset_applied && core_rst_n && core_low_run == 0 &&
                      rebuilt_valid === 1'b1 && rebuilt_ready === 1'b0;
+
+      // output busy while a chunk is under way, after each beat taken
+      if (flow_pending && core_rst_n && core_low_run == 0 && rebuilt_valid !== 1'b1)
+        fail("rebuilt_valid low in the cycle after a beat was taken, with a chunk under way");
       held_beat    = {rebuilt_data, rebuilt_job, rebuilt_index, rebuilt_offset, rebuilt_crc, rebuilt_error};
 
       // fragment handshake
@@ -768,6 +776,11 @@ module imber_ecr_tb;
       // rebuilt handshake
       if (rebuilt_valid === 1'b1 && rebuilt_ready && core_reset_applied && core_low_run < 2 && !quiet)
         check_output_beat();
+      flow_pending = 1'b0;
+      if (rebuilt_valid === 1'b1 && rebuilt_ready && core_reset_applied && core_rst_n && core_low_run == 0)
+        foreach (head_line[p])
+          if (head_line[p] != 0)
+            flow_pending = 1'b1;
 
       if (!core_rst_n) begin
         core_low_run++;
@@ -787,6 +800,15 @@ module imber_ecr_tb;
                     s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0 || irq !== 1'b0))
         fail($sformatf("AXI4-Lite outputs not low during ctrl reset or in the first cycle after it: awready %b wready %b arready %b bvalid %b rvalid %b irq %b",
                        s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, irq));
+
+      // read data and response: zero from a ctrl reset on, and changed only
+      // by a new response
+      if (quiet && (s_axi_rdata !== 32'h0 || s_axi_rresp !== 2'b00))
+        fail($sformatf("read data %08x response %0d during ctrl reset or in the first cycle after it", s_axi_rdata, s_axi_rresp));
+      if (read_idle && ctrl_rst_n && s_axi_rvalid === 1'b0 && {s_axi_rdata, s_axi_rresp} !== read_held)
+        fail($sformatf("read data or response changed with rvalid low: %09x to %09x", read_held, {s_axi_rdata, s_axi_rresp}));
+      read_idle = ctrl_reset_applied && ctrl_rst_n && ctrl_low_run == 0 && s_axi_rvalid === 1'b0;
+      read_held = {s_axi_rdata, s_axi_rresp};
 
       if (!ctrl_rst_n && ctrl_low_run == 0)
         model_ctrl_reset();
@@ -832,10 +854,14 @@ module imber_ecr_tb;
         return;
       end
 
-      // CTRL_EDGE: the coming core edge also raises ctrl_clk
+      // CTRL_EDGE: the coming core edge also raises ctrl_clk. A beat for one
+      // phase waits for frag_ready as well, so that the coming edge takes it.
+      // With 32 lanes frag_ready is high on one phase only while beats stream.
       if (beat_queue[0].phase == 2'(CTRL_EDGE) && ctrl_clk != 1'b0)
         return;
       if (beat_queue[0].phase == 2'(OTHER_EDGE) && ctrl_clk != 1'b1)
+        return;
+      if (beat_queue[0].phase != 2'(ANY_EDGE) && frag_ready !== 1'b1)
         return;
 
       frag_valid     = 1'b1;
@@ -1764,9 +1790,11 @@ module imber_ecr_tb;
       longint resume_edge;
       longint reason_gone;
       int     done_before [4];
+      int     lanes;
 
       watchdog_edges = 40000;
       power_up(12, 10);
+      read_lanes(lanes);
       write_enable(5'h10);
       setup_job(1, 2, 4, 16'h002D);
       setup_job(2, 3, 2, 16'h0002);
@@ -1785,7 +1813,8 @@ module imber_ecr_tb;
       held = accepted_beats;
       if (held - accepted_before > 256 + SKID_LIMIT)
         fail($sformatf("input took %0d beats with both banks full", held - accepted_before));
-      if (set_open_edges.size() >= 2 && set_open_edges[1] - set_open_edges[0] > 128 + 2)
+      // 128 beats at one beat every 64 / lanes cycles
+      if (set_open_edges.size() >= 2 && set_open_edges[1] - set_open_edges[0] > 128 * 64 / lanes + 2)
         fail($sformatf("second set opened %0d cycles after the first, with a bank free", set_open_edges[1] - set_open_edges[0]));
       if (frag_ready !== 1'b0)
         fail("frag_ready high with both banks full");
@@ -1806,6 +1835,9 @@ module imber_ecr_tb;
           reason_gone = chunk_done_edges[p][done_before[p]];
       if (resume_edge > reason_gone + READY_RECOVERY_CYCLES + 1)
         fail($sformatf("input resumed %0d cycles after the first drains ended", resume_edge - reason_gone));
+      if (resume_edge != reason_gone + BANK_RESUME_EDGES)
+        fail($sformatf("input resumed %0d edges after the last line 63 that held a bank, expected %0d",
+                       resume_edge - reason_gone, BANK_RESUME_EDGES));
       checkpoint("backpressure fill");
 
       // long random low periods on the output, mixed lost counts
@@ -1820,6 +1852,62 @@ module imber_ecr_tb;
       ready_mode = READY_HIGH;
       wait_quiet("backpressure random");
       checkpoint("backpressure random");
+
+      // One partition draining alone. Five sets wait in turn for a bank of
+      // partition 0, and each time the output runs at full rate until the
+      // waiting set has found its bank, so that the resume edge holds for
+      // both banks and for a bank freed while the other holds a set. The
+      // output then stalls at random, so that no other drain fills a gap.
+      ready_mode      = READY_LOW;
+      accepted_before = accepted_beats;
+      for (int n = 0; n < 5; n++) begin
+        stage_set(2, SEQUENTIAL, 0);
+        release_staged();
+      end
+      wait_accepted(accepted_before + 2 * 192, "backpressure one drain fill");
+      for (int wait_number = 0; wait_number < 3; wait_number++) begin
+        ready_mode = READY_LOW;
+        wait_cycles(wait_number == 0 ? 40 : 200 * 64 / lanes + 60);
+        if (frag_ready !== 1'b0)
+          fail($sformatf("bench: set %0d of job 2 is not waiting for a bank", wait_number + 3));
+        held           = accepted_beats;
+        done_before[0] = chunk_done_edges[0].size();
+        ready_mode     = READY_HIGH;
+        while (accepted_beats == held)
+          @(negedge core_clk);
+        resume_edge = last_accept_edge;
+        if (chunk_done_edges[0].size() == done_before[0])
+          fail("input resumed before partition 0's line 63 was taken");
+        else if (resume_edge != chunk_done_edges[0][done_before[0]] + BANK_RESUME_EDGES)
+          fail($sformatf("input resumed %0d edges after partition 0's line 63, expected %0d",
+                         resume_edge - chunk_done_edges[0][done_before[0]], BANK_RESUME_EDGES));
+      end
+      ready_mode         = READY_RANDOM;
+      ready_high_percent = 50;
+      ready_burst_max    = 6;
+      wait_sent("backpressure one drain");
+      ready_mode = READY_HIGH;
+      wait_quiet("backpressure one drain");
+      checkpoint("backpressure one drain");
+
+      // a stall of six cycles at each point around the boundary between two
+      // chunks of one partition, with the second set already complete
+      for (int delay = 52; delay < 68; delay++) begin
+        ready_mode = READY_LOW;
+        for (int n = 0; n < 2; n++) begin
+          stage_set(2, SEQUENTIAL, 0);
+          release_staged();
+        end
+        wait_sent("backpressure boundary");
+        wait_cycles(30);
+        ready_mode = READY_HIGH;
+        wait_cycles(delay);
+        ready_mode = READY_LOW;
+        wait_cycles(6);
+        ready_mode = READY_HIGH;
+        wait_quiet("backpressure boundary");
+      end
+      checkpoint("backpressure boundary");
     endtask
 
     // =========================================================================
@@ -2044,6 +2132,13 @@ module imber_ecr_tb;
         check_ctrl_registers_cleared("ctrl reset during setup");
       end
 
+      // after a read outside the map, whose error must not come back after the reset
+      read_register(12'h040, value, response);
+      if (response !== SLVERR)
+        fail("bench: read outside the map answered OKAY");
+      apply_ctrl_reset(CTRL_RESET_CYCLES, first_edge, release_edge);
+      repeat (4) @(posedge ctrl_clk);
+
       // in each cycle of a register read and of a register write
       for (int delay = 0; delay < 5; delay++) begin
         for (int kind = 0; kind < 2; kind++) begin
@@ -2081,11 +2176,17 @@ module imber_ecr_tb;
       release_staged();
       wait_sent("reset_ctrl drains");
       wait_cycles(8);
+
+      // With 32 lanes the first set may have drained before the last beat
+      // was sent, so the reset waits for the second drain. The output then
+      // takes a beat in every cycle of the reset.
+      while (rebuilt_valid !== 1'b1)
+        @(negedge core_clk);
+      ready_mode   = READY_HIGH;
       beats_before = output_beats_taken;
       apply_ctrl_reset(CTRL_RESET_CYCLES, first_edge, release_edge);
       if (output_beats_taken == beats_before)
         fail("no rebuilt beat left during the ctrl reset");
-      ready_mode = READY_HIGH;
       wait_quiet("reset_ctrl drains");
       checkpoint("reset_ctrl drains");
 
@@ -2522,9 +2623,12 @@ module imber_ecr_tb;
     static task automatic test_setup_race();
       int     setup_time;
       longint stalls;
+      longint taken;
+      int     lanes;
 
       watchdog_edges = 90000;
       power_up(12, 10);
+      read_lanes(lanes);
       write_enable(5'h1F);
 
       // setups while another job keeps coefficient macro 0 busy at full rate
@@ -2566,9 +2670,12 @@ module imber_ecr_tb;
         stage_set(38, ROUND_ROBIN, 0);
       release_staged();
       wait_cycles(40);
+      // With 32 lanes the ingress takes a beat every second cycle, so each
+      // beat taken also accounts for one throttled cycle
       stalls = stalled_cycles;
+      taken  = accepted_beats;
       setup_job(39, 12, 4, 16'h9021);
-      stalls = stalled_cycles - stalls;
+      stalls = stalled_cycles - stalls - (accepted_beats - taken) * (64 / lanes - 1);
       note($sformatf("a 12-word setup stalled the macro-0 stream for %0d cycles", stalls));
       if (beat_queue.size() == 0)
         fail("bench: macro-0 stream ended before the setup");

@@ -36,7 +36,9 @@ because the clock trunk and tap wires detour round the partitions instead of
 crossing them on M7, and DRC and routing markers on the trunk's double-width
 rule. Gatesim, equivalence, RTL comparison, LVS, crossings, power, the bench,
 coverage and mutants pass on the top, and the project's scan flush passes
-on all 20 chains of its final netlist. The RTL is frozen at commit `87b5fe0`.
+on all 20 chains of its final netlist. The RTL is frozen at commit `87b5fe0`,
+and changed since then only where the specification's freeze section lists
+a reason (R17: every clock-gate enable of the top from flops).
 Figures below come from the runs named in `runs/index.rst`, made on the
 commits that they name.
 
@@ -48,12 +50,12 @@ in the following table.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, 10+4 stripe at 64 lanes | 640 cycles | 640 cycles (`FIGURE stripe_cycles 640`, `FIGURE lanes 64`) | R11 |
-| Testbench, twelve runs | BENCH PASS | 12 of 12 pass, 16 of 16 sign-off items | R11 |
-| Coverage from the bench | 90% lines and branches | 99.8% lines, 99.4% branches (top); 100% (partition) | R11, R13 |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20, 4 survivors listed | R11 |
+| Testbench, twelve runs | BENCH PASS | 12 of 12 pass, 16 of 16 sign-off items; 12 of 12 at 32 lanes | R18 |
+| Coverage from the bench | 90% lines and branches | 99.8% lines, 99.5% branches (top); 100% (partition) | R18 |
+| Mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 19 of 20, partition 28 of 30 and 18 of 20, 7 survivors listed | R18 |
 | Port-to-write latency | at most 7 cycles | 6 cycles, held by two assertions in every bench run | R11 |
 | Partition cells | about 26,000 | 25,512 in the synthesis netlist as sign-off counts them (LANES 64, the upper bound); 31,390 routed | R12 |
-| Top cells | about 41,000 (82,000 locked), from synthesis of the frozen RTL | 41,165 at synthesis | R11 |
+| Top cells | about 41,000 (82,000 locked), from synthesis of the frozen RTL | 41,165 at synthesis of the frozen RTL; 42,859 after the gate-enable change | R11, R17 |
 | Partition utilization | 52% | 52.5% placed, core 199.7 x 75.6 um | R12 |
 | Channels between partitions | at most 12 um | 11.98 um | R04 |
 | Setup WNS at SS, placed | +85 ps | partition +85.2 ps; top +33.1 ps | R12, R14 |
@@ -97,8 +99,8 @@ lock,design,bench,coverage,mutants` on the top and `--only
 lock,design,bench,coverage` on the partition, the model selftest, the partition
 through global placement, `signoff run --early` on both levels, the floorplan
 check, the scan shift simulation of the placed partition, the four-state reset
-simulation of the top, and the bad-input cases of the project's own checks. It
-ends with a line `N passed, M failed`.
+simulation of the top, the bench at 32 lanes, and the bad-input cases of the
+project's own checks. It ends with a line `N passed, M failed`.
 
 Flow stages: `make tech`, `make synth|floorplan|gpl|place|cts|grt|route|final|gds
 BLOCK=rebuild_partition|imber_ecr`, `make abstract BLOCK=rebuild_partition`
@@ -121,6 +123,7 @@ each has a `-bad` target that passes only when the check fails on a bad input.
 | `check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, routing layers |
 | `check-scan` | flushes patterns through every scan chain of a stage netlist |
 | `check-reset-x` | four-state reset simulation of the top in Icarus: no control output unknown after each reset |
+| `check-lanes` | the twelve bench runs with `LANES` set to 32 in a copy of the sources |
 | `check-timing-flat` | both netlists with their extracted parasitics, SS and FF, func and shift |
 | `check-insertion` | insertion delay and skew to every flop and macro, measured flat |
 | `check-correlation` | estimated against extracted slack on the 1,000 worst setup endpoints |

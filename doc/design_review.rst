@@ -201,7 +201,7 @@ layout answers them. The partition's abstract (R12) places its M4 pins at
 input delay of 480 ps; the changed plan called it an output delay by mistake
 (DR-20). The rows keep the 1.0 um placement halo of the partitions, so the
 first rail of a channel stands at least 1.0 um from a partition, and on the
-floorplan of R17 every rail of the rows over the column has an M2-M3 via,
+floorplan of R19 every rail of the rows over the column has an M2-M3 via,
 against three rails without one when the straps stopped at the halo (DR-21).
 DR-22 and DR-23 stay open until the bench and the clock-pin slew of the
 routed levels cover them.

@@ -148,7 +148,7 @@ give the global router one more layer with no capacity. The top's flow does so
 with ``route(empty_layer)`` M8 in ``flow/blocks/imber_ecr/setup.tcl`` and fails
 if any route guide uses M8. With it, the free M7 capacity over one partition
 went from 0 to 88,298 track-gcells, and the M7 resources of the whole top from
-927,907 to 1,445,204 (run R17).
+927,907 to 1,445,204 (run R19).
 
 4.2 Clock insertion in the Liberty views
 ----------------------------------------

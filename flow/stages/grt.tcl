@@ -36,7 +36,7 @@ if {[info exists route(empty_layer)]} {
 
 # Inside the pin sides of each hard block the highest layer takes no global
 # route, so that no net climbs to it in a gcell over the block's edge pins,
-# where its via stack would land on the block's own wires (R17: 60 M6 shorts
+# where its via stack would land on the block's own wires (R19: 60 M6 shorts
 # at the partitions' east pins).
 if {[info exists route(pin_side_margin)]} {
   set highest [lindex $tech(layers,$block) end]

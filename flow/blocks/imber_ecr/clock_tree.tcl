@@ -23,7 +23,7 @@ set ctrl_net  [$ctrl_port getNet]
 # centre of its own cluster. The RTL's x1 gate is swapped for a gate strong
 # enough to drive its cluster without a tree of its own.
 # A cluster is also cut while its pins spread over more than gate_span um
-# (half-perimeter). Cut by count alone, 316 of 713 gates in R17 drove pins
+# (half-perimeter). Cut by count alone, 316 of 713 gates in R19 drove pins
 # spread over more than 30 um, and a head-gate copy with 15 pins over 322 um
 # clocked its far register 160 ps after the mean.
 set gate_cluster 16

@@ -1,5 +1,5 @@
 ==========================================
-R17: top routing over the partitions
+R19: top routing over the partitions
 ==========================================
 
 The top was run again from its floorplan to global route on the frozen RTL
@@ -64,7 +64,7 @@ now frees it while repair runs.
 4. Detailed route of the first trial
 ====================================
 
-The first trial (R17a) took the frozen RTL through detailed routing at 6
+The first trial (R19a) took the frozen RTL through detailed routing at 6
 threads. The router's markers fell from 12,494 after its first pass to 62
 after the fifth and stayed between 58 and 62 until iteration 14, when the
 route was stopped. Sixty of the markers of the tenth iteration's report were
@@ -90,12 +90,12 @@ The detailed router had to put the via stack inside the partition's edge,
 where its M6 landing met the partition's supply stripes. The global route now
 gives M7 no capacity within 1.2 um inside the partitions' east and west edges
 (``route(pin_side_margin)``), so such a net leaves its pin on M4 before it
-climbs. The route of R17a was stopped before its database was written.
+climbs. The route of R19a was stopped before its database was written.
 
 5. Second trial
 ===============
 
-The second trial (R17b) took the RTL of the gate-enable change (run record
+The second trial (R19b) took the RTL of the gate-enable change (run record
 ``r17_gate_enable``) from synthesis to global route at 3 threads, with gate
 copies also cut by span (30 um half-perimeter, 1,602 copies against 573).
 Before its detailed route its tree database was given the grid of commit
@@ -109,7 +109,7 @@ The stages are compared with R15 in the following table (ps at SS unless
 stated).
 
 ======================  ===============  ===============
-Figure                  R15              R17
+Figure                  R15              R19a
 ======================  ===============  ===============
 placed setup            +33.1            +6.5
 setup after the tree    -110.1           -304.3

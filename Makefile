@@ -26,7 +26,7 @@ FLOW_LIB       := $(wildcard flow/lib/*.tcl)
 
 .PHONY: help tech synth synth-timing floorplan gpl place cts grt route final gds abstract views signoff power-sources FORCE
 .PHONY: check-floorplan check-floorplan-bad ci-flow ci-early ci-signoff ci
-.PHONY: check-scan-partition check-scan-top
+.PHONY: check-scan-partition check-scan-top readme-image
 FORCE:
 
 # ------------------------------------------------------------------------------
@@ -233,6 +233,10 @@ power-sources: build/imber_ecr/2_floorplan.odb
 	    '# -----------------------------------------------------------------------------' \
 	    '# Generated from the floorplan stage by make power-sources, do not edit.' ''; \
 	  cat build/imber_ecr/reports/power_sources.toml; } > signoff/imber_ecr.power.toml
+
+# The README's small picture, generated from the routed picture of the top
+readme-image: doc/images/imber_ecr_routed.png
+	convert $< -resize 480x -strip -colors 128 doc/images/imber_ecr_small.png
 
 signoff:
 	@failed=0; \

@@ -1,7 +1,7 @@
 # Imber-ECR top level: limits from the Imber-ECR specification
 kind = "block"
 kit = "asap7"
-cells = 34000
+cells = 82000
 
 [limits]
 ir_drop_pct = 2.0
@@ -62,3 +62,7 @@ load_ff = 4.0
 figure = "stripe_cycles_at_64_lanes"
 value = "bench_stripe_cycles * bench_lanes / 64"
 max = 640
+
+[[goal]]
+figure = "die_area_um2"
+max = 104700

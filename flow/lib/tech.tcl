@@ -66,11 +66,13 @@ proc read_tech_libraries {block corners} {
   }
 }
 
-# Don't-use cells and layer parasitics, once the design is linked
+# Don't-use cells and layer parasitics, once the design is linked. A block
+# with fitted values of its own uses them in place of the platform's.
 proc apply_tech_settings {block} {
   global tech
   set_dont_use [get_lib_cells $tech(dont_use)]
-  foreach command $tech(rc) {
+  set rc [expr {[info exists tech(rc,$block)] ? $tech(rc,$block) : $tech(rc)}]
+  foreach command $rc {
     eval $command
   }
 }

@@ -176,24 +176,32 @@ set clock_layers {
 # Estimated parasitics
 # ------------------------------------------------------------------------------
 
-# Start from the platform's fitted values. Only set_layer_rc and set_wire_rc
-# lines are taken, and an unknown command stops the set-up.
-set channel [open [require_file $platform/setRC.tcl]]
-set rc_lines {}
-while {[gets $channel line] >= 0} {
-  set line [string trim $line]
-  if {$line eq "" || [string index $line 0] eq "#"} {
-    continue
+# Only set_layer_rc and set_wire_rc lines are taken, and an unknown command
+# stops the set-up.
+proc read_rc_lines {path} {
+  set channel [open [require_file $path]]
+  set lines {}
+  while {[gets $channel line] >= 0} {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {![regexp {^set_(layer|wire)_rc\s} $line]} {
+      fail "unexpected line in $path: $line"
+    }
+    lappend lines $line
   }
-  if {![regexp {^set_(layer|wire)_rc\s} $line]} {
-    fail "unexpected line in setRC.tcl: $line"
+  close $channel
+  if {[llength $lines] < 10} {
+    fail "$path gave [llength $lines] lines"
   }
-  lappend rc_lines $line
+  return $lines
 }
-close $channel
-if {[llength $rc_lines] < 10} {
-  fail "setRC.tcl gave [llength $rc_lines] lines"
-}
+
+# The top keeps the platform's fitted values. The partition takes the values
+# fitted to OpenRCX extraction of its own routed database (make fit-rc).
+set rc_lines     [read_rc_lines $platform/setRC.tcl]
+set block_rc     [dict create rebuild_partition [read_rc_lines $project/flow/tech/layer_rc.tcl]]
 
 # ------------------------------------------------------------------------------
 # OpenROAD set-up
@@ -258,6 +266,9 @@ foreach {block range} $clock_layers {
 }
 puts $channel ""
 put_list  $channel rc              [lmap line $rc_lines {list $line}]
+dict for {block lines} $block_rc {
+  put_list $channel rc,$block [lmap line $lines {list $line}]
+}
 close $channel
 
 # ------------------------------------------------------------------------------

@@ -57,7 +57,7 @@ set_input_delay  {*}$core_clock -min 0   $beat_inputs
 
 # in_coef comes unregistered from the coefficient SRAM in the west strip and
 # spends most of its cycle at the top.
-set_input_delay  {*}$core_clock -max 650 [get_ports in_coef]
+set_input_delay  {*}$core_clock -max 600 [get_ports in_coef]
 set_input_delay  {*}$core_clock -min 0   [get_ports in_coef]
 
 # Bank status to the ingress
@@ -68,12 +68,16 @@ set_output_delay {*}$core_clock -min 0   [get_ports in_ready]
 set drain_outputs [get_ports {out_valid out_data out_line out_crc out_tag}]
 set_output_delay {*}$core_clock -max 620 $drain_outputs
 set_output_delay {*}$core_clock -min 0   $drain_outputs
-set_input_delay  {*}$core_clock -max 520 [get_ports out_ready]
+set_input_delay  {*}$core_clock -max 480 [get_ports out_ready]
 set_input_delay  {*}$core_clock -min 0   [get_ports out_ready]
 
-# Reset and scan are wired straight from the top's south ports. Their budget
-# includes the top's own 377 ps and the route up the partition column.
-set test_inputs [get_ports {core_rst_n scan_en scan_in}]
+# The reset comes from a register of the top placed below the partition.
+set_input_delay  {*}$core_clock -max 620 [get_ports core_rst_n]
+set_input_delay  {*}$core_clock -min 0   [get_ports core_rst_n]
+
+# Scan is wired straight from the top's south ports. Its budget includes the
+# top's own 377 ps and the route up the partition column.
+set test_inputs [get_ports {scan_en scan_in}]
 set_input_delay  {*}$core_clock -max 720 $test_inputs
 set_input_delay  {*}$core_clock -min 0   $test_inputs
 set_output_delay {*}$core_clock -max 720 [get_ports scan_out]

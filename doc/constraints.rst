@@ -147,12 +147,12 @@ Ports                                          Outside part              Outside
 =============================================  ========================  ========  ========  ======  ========  ========
 ``in_valid``, ``in_data``, ``in_line``,        register, 40 um           166       125       377     211       413
 ``in_last``, ``in_tag``, ``in_error``
-``in_coef``                                    macro, 2 gates, 180 um    521       125       650     129       140
+``in_coef``                                    macro, 2 gates, 180 um    521       125       600     79        190
 ``in_ready``                                   150 um, 5 gates, setup    355       155       566     211       194
 ``out_valid``, ``out_data``, ``out_line``,     250 um, 8 gates, setup    523       175       620     97        120
 ``out_crc``, ``out_tag``
-``out_ready``                                  register, 250 um          386       250       520     134       145
-``core_rst_n``                                 register, 290 um          420       125       720     300       175
+``out_ready``                                  register, 250 um          386       250       480     94        185
+``core_rst_n``                                 register, 290 um          420       125       620     200       170
 ``scan_en``, ``scan_in``                       377 ps budget, 290 um     682       125       720     38        70
 ``scan_out``                                   290 um, 377 ps budget     682       155       720     38        40
 =============================================  ========================  ========  ========  ======  ========  ========
@@ -161,6 +161,32 @@ After placement of the top (run R11), the outside part of ``core_rst_n``
 measured 138 to 307 ps and that of ``in_coef`` 392 to 482 ps. The outside part
 of the drain outputs of ``u_partition0`` measured 664 ps, 44 ps over its budget,
 and is open until the partition views come from a routed partition.
+
+5.3 Second split
+----------------
+
+The first split gave ``core_rst_n`` 720 ps, ``in_coef`` 650 ps and
+``out_ready`` 520 ps. Three inside paths then missed while the outside part
+had margin to spare, so 50 to 100 ps of each budget were moved inside. The
+measured figures are listed in the following table.
+
+=============  ===========  ====================================  ============  ===========  ===========
+Port           First split  Inside slack at the first split       Outside part  New budget   Outside
+               (ps)         (ps, SS)                              (ps)          (ps)         margin (ps)
+=============  ===========  ====================================  ============  ===========  ===========
+``core_rst_n`` 720          -6.2 routed, flow extraction (R12)    138 to 307    620          313
+``in_coef``    650          -0.5 after the tree (R17 trial)       392 to 482    600          118
+``out_ready``  520          +19.4 after the tree (R17 trial)      386 (est.)    480          94
+=============  ===========  ====================================  ============  ===========  ===========
+
+The outside parts of ``core_rst_n`` and ``in_coef`` were measured on the
+placed top (R11). The figure for ``out_ready`` is the estimate of section 5.2,
+because no top run reports that path alone. The ``in_coef`` paths end at the
+``e2_multiples`` registers, two gate levels from the pin, and carry the hold
+buffers that a minimum budget of 0 ps needs at the fast corner. The
+``out_ready`` paths end at the enables of the output gate's copies, which are
+clocked one gate delay ahead of their registers (section 2). With the second
+split every one of these paths holds the 40 ps margin of the tree stage.
 
 The ``in_coef`` figures rest on the typical-only memory model and are
 estimates. They agree with the figure of about 500 ps from the coefficient

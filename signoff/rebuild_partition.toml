@@ -44,7 +44,7 @@ sdc  = ["constraints/rebuild_partition.shift.sdc"]
 [[timing.port]]
 name      = "in_coef"
 modes     = ["func"]
-input_ns  = [0.0, 0.650]
+input_ns  = [0.0, 0.600]
 
 # Beat input and bank status
 [[timing.port]]
@@ -57,15 +57,16 @@ output_ns = [0.0, 0.566]
 [[timing.port]]
 name      = "out_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.520]
+input_ns  = [0.0, 0.480]
 output_ns = [0.0, 0.620]
 
-# Reset and scan wired from the top's south ports
+# Reset from a register of the top below the partition
 [[timing.port]]
 name      = "core_rst_n"
 modes     = ["func"]
-input_ns  = [0.0, 0.720]
+input_ns  = [0.0, 0.620]
 
+# Scan wired from the top's south ports
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]

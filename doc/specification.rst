@@ -646,6 +646,18 @@ clocked about 235 ps ahead of them. The top's scan chains are stitched again
 once the tree is built, so that the flops of one clock leaf net follow each
 other and few shift paths cross between branches.
 
+The partition's tree is built the same way. Each of its twelve clock gates is
+copied for every cluster of at most 16 registers, and each copy is an ICGx4
+cell at its cluster's centre that drives the registers without a tree of its
+own. The copies and the free registers then hang from one register tree below
+the clock pin, where a single gate near the root had put the beat registers
+behind 100 um of wire and a gated tree of three levels. A leaf buffer whose
+net spans more than 30 um, the buffer's own place included, is moved to its
+registers or split. The registers that capture ``in_coef`` get copies of
+their own, clocked about 20 ps ahead of the mean, so that the pin needs no
+hold buffer in its 315 ps inside budget. Each slice column's macro clock
+driver stands beside the first M5 supply strap of its pin channel.
+
 The two segments add to 550 ps, to which the top's own sinks are balanced, and
 the remaining 45 ps cover the difference between the trial tree and the final
 one. The 67 macros have 131 clock pins, because each 64x64 macro has separate
@@ -657,10 +669,17 @@ on a trial tree before the top is balanced to it.
 10. Power grid
 ==============
 
-The partition grid has rails on M1 and M2 and straps on M5 and M6, with its
-supply pins on M6. The top uses the same layers in its strips, adds M7 straps
-that join the partitions' M6 pins, and carries a mesh on M8 and M9 that is fed
-at bump positions on M9.
+The partition grid has rails on M1 and M2 and straps on M5 and M6 at a
+5.4 um pitch, with its supply pins on M6. The top uses the same layers in its
+strips, adds M7 straps that join the partitions' M6 pins, and carries a mesh
+on M8 and M9 that is fed at bump positions on M9.
+
+Over each accumulator macro the partition adds M5 straps at a 1.08 um pitch,
+which meet the macro's M4 supply bars, because each macro draws about 10 mW
+through them. The pin channels keep the 5.4 um pitch, since every strap there
+puts an M2 to M5 via stack on each rail, where the macro pins need their M3
+and M4 tracks. The M6 straps, and so the partition's supply pins, are the
+same as before.
 
 The static drop limit of 3% per rail is shared between the levels, because
 their drops add. The split is given in the following table, at the 0.70 V of

@@ -12,13 +12,14 @@ proc repair_setup {margin} {
 }
 
 # Hold repair may use only the set-up's hold-fix buffers, so every other
-# buffer is barred for the duration and the normal list restored after.
-proc repair_hold {margin} {
+# buffer is barred for the duration and the normal list restored after. No
+# hold buffer takes setup slack below setup_margin.
+proc repair_hold {margin {setup_margin 0}} {
   global tech
   set buffers [get_lib_cells -quiet */BUF*]
   set_dont_use $buffers
   unset_dont_use [get_lib_cells [lmap cell $tech(hold_buffers) {format */%s $cell}]]
-  set failed [catch {repair_timing -hold -hold_margin $margin -verbose} message]
+  set failed [catch {repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -verbose} message]
   unset_dont_use $buffers
   set_dont_use [get_lib_cells $tech(dont_use)]
   if {$failed} {

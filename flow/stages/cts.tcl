@@ -51,8 +51,15 @@ report_corners $block 4_cts_pre_repair
 set setup_margin_ps 40
 set hold_margin_ps  10
 
+# A block may keep the stage's setup margin through hold repair
+# (repair(tree_hold_keeps_setup) 1). Hold that only costs setup is then left
+# to the repair at global route, on routed parasitics.
+set hold_setup_margin_ps 0
+if {[info exists repair(tree_hold_keeps_setup)] && $repair(tree_hold_keeps_setup)} {
+  set hold_setup_margin_ps $setup_margin_ps
+}
 repair_setup $setup_margin_ps
-repair_hold $hold_margin_ps
+repair_hold $hold_margin_ps $hold_setup_margin_ps
 detailed_placement
 check_placement -verbose
 

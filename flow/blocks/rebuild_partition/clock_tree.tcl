@@ -5,6 +5,7 @@
 set db_block [ord::get_db_block]
 set dbu      [$db_block getDbUnitsPerMicron]
 set corner   $tech(slow_corner)
+set port_net [[$db_block findBTerm core_clk] getNet]
 
 # ------------------------------------------------------------------------------
 # Macro clock pins off the net
@@ -31,101 +32,177 @@ if {[llength [concat {*}[dict values $column_pins]]] != 64} {
 detach_clock_pins [concat {*}[dict values $column_pins]]
 
 # ------------------------------------------------------------------------------
+# Clock gate copies
+# ------------------------------------------------------------------------------
+
+# Each of the twelve gates gets a copy for every cluster of its registers,
+# placed at the cluster's centre and strong enough to drive it without a
+# tree of its own. The gates then sit one level above the registers, as
+# sinks of the one register tree, where a single gate near the root put the
+# beat registers 100 um of wire and a three-level gated tree behind the port.
+set copies [clock_clone_gates $port_net $clock_tree(gate_cluster) $clock_tree(gate_cell)]
+puts "FLOW $copies clock gate copies added, at most $clock_tree(gate_cluster) registers below each"
+
+# ------------------------------------------------------------------------------
 # Register tree
 # ------------------------------------------------------------------------------
 
 repair_clock_inverters
 
+# Only the port net is built, so every gate copy drives its registers
+# directly. The copies count as macros to the tree builder and are clustered
+# like registers.
 clock_tree_synthesis \
-  -buf_list                     $tech(clock_buffers) \
-  -root_buf                     $clock_tree(root_buffer) \
+  -clk_nets                      [$port_net getName] \
+  -buf_list                      $tech(clock_buffers) \
+  -root_buf                      $clock_tree(root_buffer) \
   -sink_clustering_enable \
-  -sink_clustering_size         $clock_tree(cluster_size) \
-  -sink_clustering_max_diameter $clock_tree(cluster_diameter) \
+  -sink_clustering_size          $clock_tree(cluster_size) \
+  -sink_clustering_max_diameter  $clock_tree(cluster_diameter) \
+  -macro_clustering_size         $clock_tree(cluster_size) \
+  -macro_clustering_max_diameter $clock_tree(cluster_diameter) \
   -repair_clock_nets
 
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------
-# Clock gates near the root
+# Leaf drivers beside their registers
 # ------------------------------------------------------------------------------
 
-# The tree builder puts the twelve clock gates four buffers below the root
-# buffer and pads the free registers with a delay chain to match. Each gate
-# gets a driver of its own beside the root buffer, which carries the edge out
-# to the gate, and the chain is then shortened until both kinds of register
-# are clocked together. An ICGx1 on the long root net itself would see too
-# slow an edge, and so would a driver at the far end of it.
-set gates {}
+# The tree builder leaves a leaf buffer at its branch point, which can stand
+# 20 to 30 um from registers that are themselves compact. Such a leaf reached
+# 114 ps of clock-pin slew at TT when routed (R12). The span of a leaf counts
+# its driver too. A leaf wider than leaf_span is split along the longer side
+# of its registers until each part is narrow enough, each part beyond the
+# first gets a copy of the buffer on the same input net, and every buffer of
+# a leaf that was too wide moves to the middle of its part.
+proc leaf_parts {sinks span} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] < 2 || $width + $height <= $span} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [leaf_parts [lrange $sorted 0 [expr {$half - 1}]] $span] \
+                 [leaf_parts [lrange $sorted $half end] $span]]
+}
+
+# Middle of a part's registers, or the register nearest to it where the
+# middle falls on a macro
+proc part_centre {part macro_boxes} {
+  set x 0
+  set y 0
+  foreach sink $part {
+    incr x [lindex $sink 1]
+    incr y [lindex $sink 2]
+  }
+  set x [expr {$x / [llength $part]}]
+  set y [expr {$y / [llength $part]}]
+  foreach box $macro_boxes {
+    lassign $box x_min y_min x_max y_max
+    if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
+      set nearest [lindex [lsort -integer -index 0 [lmap sink $part {
+        list [expr {abs([lindex $sink 1] - $x) + abs([lindex $sink 2] - $y)}] [lindex $sink 1] [lindex $sink 2]
+      }]] 0]
+      return [lrange $nearest 1 2]
+    }
+  }
+  return [list $x $y]
+}
+
+proc span_with {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+set macro_boxes {}
 foreach inst [$db_block getInsts] {
-  if {[[$inst getMaster] getName] eq $tech(clock_gate)} {
-    lappend gates $inst
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-set root ""
-foreach gate $gates {
-  set chain [clock_buffers_to_port [[$gate findITerm CLK] getNet]]
-  if {![llength $chain]} {
-    flow_fail "clock gate [$gate getName] is not fed through buffers from the port"
+
+set span       [expr {round($clock_tree(leaf_span) * $dbu)}]
+set leaf_moved 0
+set leaf_split 0
+foreach net [$db_block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
   }
-  if {$root eq ""} {
-    set root [lindex $chain end]
-  } elseif {[lindex $chain end] ne $root} {
-    flow_fail "clock gates hang below different root buffers"
+  set driver [net_driver $net]
+  if {$driver eq "" || [[[$driver getInst] getMaster] getName] ni $tech(clock_buffers)} {
+    continue
   }
+  set sinks {}
+  foreach iterm [net_loads $net] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] in $tech(clock_buffers) || [string match ICG* [$master getName]]} {
+      set sinks {}
+      break
+    }
+    lappend sinks [list $iterm {*}[iterm_centre $iterm]]
+  }
+  if {![llength $sinks]} {
+    continue
+  }
+
+  set points [lmap sink $sinks {lrange $sink 1 2}]
+  lappend points [iterm_centre $driver]
+  if {[span_with $points] <= $span} {
+    continue
+  }
+  set buffer [$driver getInst]
+  set width  [[$buffer getMaster] getWidth]
+  set height [[$buffer getMaster] getHeight]
+  set parts  [leaf_parts $sinks $span]
+  lassign [part_centre [lindex $parts 0] $macro_boxes] x y
+  $buffer setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
+  foreach part [lrange $parts 1 end] {
+    set part_pins {}
+    foreach sink $part {
+      [lindex $sink 0] disconnect
+      lappend part_pins [lindex $sink 0] NULL
+    }
+    lassign [part_centre $part $macro_boxes] x y
+    set copy [add_leaf_driver leaf_split_$leaf_split [[$buffer getMaster] getName] $part_pins \
+      [expr {$x - $width / 2}] [expr {$y - $height / 2}]]
+    feed_leaf_driver $copy [[$buffer findITerm A] getNet]
+    incr leaf_split
+  }
+  incr leaf_moved
 }
-set root_net [[$root findITerm Y] getNet]
-set gate_drivers [dict create]
-set index 0
-foreach gate $gates {
-  set clock_pin [$gate findITerm CLK]
-  $clock_pin disconnect
-  lassign [$root getLocation] x y
-  set driver [add_leaf_driver gate_clock_driver_$index $clock_tree(gate_buffer) [list $clock_pin NULL] $x $y]
-  feed_leaf_driver $driver $root_net
-  dict set gate_drivers [$gate getName] $driver
-  incr index
-}
-set removed [remove_unloaded_buffers $tech(clock_buffers)]
-puts "FLOW [llength $gates] clock gates driven from [$root_net getName], $removed tree buffers left without a load removed"
+puts "FLOW $leaf_moved leaf buffers moved to their registers, $leaf_split copies added for wide leaves"
 
 # ------------------------------------------------------------------------------
-# Branch balance
+# Free and gated registers
 # ------------------------------------------------------------------------------
 
-# Every tenth flop of a branch is enough for its mean.
+# The tree builder balances the gate copies apart from the free registers and
+# pads the free registers with a delay chain. Every tenth register of each
+# kind is enough for its mean.
 set branch_pins [dict create]
 set index 0
 foreach inst [$db_block getInsts] {
   set clock_pin [$inst findITerm CLK]
-  if {[[$inst getMaster] isBlock] || $clock_pin eq "NULL" || [[$inst getMaster] getName] eq $tech(clock_gate)} {
+  if {[[$inst getMaster] isBlock] || $clock_pin eq "NULL" || [clock_is_gate $inst]} {
     continue
   }
   if {[incr index] % 10} {
     continue
   }
   set gate [clock_gate_of [$clock_pin getNet]]
-  dict lappend branch_pins [expr {$gate eq "" ? "free" : [$gate getName]}] [$inst getName]/CLK
+  dict lappend branch_pins [expr {$gate eq "" ? "free" : "gated"}] [$inst getName]/CLK
 }
 
-# The target is the latest gated branch as it would be with its driver fed
-# ahead of the root buffer. The free registers are brought to it by taking
-# buffers out of their delay chain.
 set means [branch_means $branch_pins $corner]
-set port_pin [sta::find_pin [$root getName]/A]
-set root_pin [sta::find_pin [$root getName]/Y]
-set port_arrival [dict get [clock_pin_arrival $port_pin] $corner max]
-set root_arrival [dict get [clock_pin_arrival $root_pin] $corner max]
-set target -inf
-dict for {branch mean} $means {
-  if {$branch ne "free"} {
-    set target [expr {max($target, $mean - ($root_arrival - $port_arrival))}]
-  }
-}
-puts [format "FLOW gated branches aim at %.1f ps, free registers at %.1f ps" $target [dict get $means free]]
-
 set free_flop [$db_block findInst [file dirname [lindex [dict get $branch_pins free] 0]]]
-while {[dict get $means free] - $target > $clock_tree(balance_tolerance)} {
+while {[dict get $means free] - [dict get $means gated] > $clock_tree(balance_tolerance)} {
   set single {}
   foreach inst [clock_buffers_to_port [[$free_flop findITerm CLK] getNet]] {
     if {[llength [net_loads [[$inst findITerm Y] getNet]]] == 1} {
@@ -139,29 +216,8 @@ while {[dict get $means free] - $target > $clock_tree(balance_tolerance)} {
   set means [branch_means $branch_pins $corner]
   puts [format "FLOW free registers %.1f ps after a chain buffer is taken out" [dict get $means free]]
 }
-
-# Each gate driver is fed from the port net, the root net or a net of the
-# remaining delay chain, whichever brings its branch closest to the target.
-set feeds [list [list [[$root findITerm A] getNet] $port_arrival] [list $root_net $root_arrival]]
-foreach inst [clock_buffers_to_port [[$free_flop findITerm CLK] getNet]] {
-  set output [[$inst findITerm Y] getNet]
-  if {[llength [net_loads $output]] == 1} {
-    lappend feeds [list $output [dict get [clock_pin_arrival [sta::find_pin [$inst getName]/Y]] $corner max]]
-  }
-}
-dict for {gate driver} $gate_drivers {
-  set wanted [expr {$root_arrival + $target - [dict get $means $gate]}]
-  set best [lindex $feeds 0]
-  foreach feed $feeds {
-    if {abs([lindex $feed 1] - $wanted) < abs([lindex $best 1] - $wanted)} {
-      set best $feed
-    }
-  }
-  feed_leaf_driver $driver [lindex $best 0]
-}
-set means [branch_means $branch_pins $corner]
 dict for {branch mean} $means {
-  puts [format "FLOW branch %-40s %6.1f ps" $branch $mean]
+  puts [format "FLOW %-5s registers %6.1f ps" $branch $mean]
 }
 set flop_mean 0.0
 set flop_count 0
@@ -172,14 +228,179 @@ dict for {branch names} $branch_pins {
 set flop_mean [expr {$flop_mean / $flop_count}]
 
 # ------------------------------------------------------------------------------
+# Early capture of tight input budgets
+# ------------------------------------------------------------------------------
+
+# Useful skew. An input with a minimum budget of 0 ps that is captured later
+# than the mean arrival needs hold buffers at its pin. After the tree,
+# in_coef[0] carried three of them (101 ps at SS) ahead of the XOR pair into
+# e2_multiples[36]_reg, which left the path 15.4 ps of setup slack, because
+# e2_multiples[0]_reg takes the pin with no gate between (4_cts hold report,
+# fast corner). The registers that capture such an input get gate copies of
+# their own, or a tap of their own if they are free, fed early enough that
+# they are clocked early_lead ps ahead of the flop mean. Only clock nets whose
+# driver stands within early_reach um are used, because a wire from a
+# distant tap loaded it (from the free registers' root net it put the free
+# registers 15 ps later).
+proc nearest_tap {taps wanted} {
+  set best ""
+  set best_miss inf
+  foreach tap $taps {
+    set miss [expr {abs([lindex $tap 1] - $wanted)}]
+    if {$miss < $best_miss} {
+      set best $tap
+      set best_miss $miss
+    }
+  }
+  return $best
+}
+
+proc pins_arrival {iterms corner} {
+  return [mean_arrival [lmap iterm $iterms {
+    format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }] $corner]
+}
+
+set early_target [expr {$flop_mean - $clock_tree(early_lead)}]
+set early_gates [dict create]
+set early_pins  [dict create]
+
+# Registers reached from the ports through logic alone
+proc capture_registers {nets} {
+  set registers [dict create]
+  set seen [dict create]
+  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [net_loads $net] {
+        set inst [$iterm getInst]
+        if {[dict exists $seen [$inst getName]] || [[$inst getMaster] isBlock] || [clock_is_gate $inst]} {
+          continue
+        }
+        dict set seen [$inst getName] 1
+        if {[$inst findITerm CLK] ne "NULL"} {
+          dict set registers [$inst getName] $inst
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [dict values $registers]
+}
+
+set port_nets {}
+foreach bterm [$db_block getBTerms] {
+  foreach port $clock_tree(early_ports) {
+    if {[regexp "^${port}(\\\[\\d+\\\])?\$" [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      lappend port_nets [$bterm getNet]
+    }
+  }
+}
+foreach inst [capture_registers $port_nets] {
+  set clock_pin [$inst findITerm CLK]
+  set gate [clock_gate_of [$clock_pin getNet]]
+  set key [expr {$gate eq "" ? "free" : [[[$gate findITerm ENA] getNet] getName]}]
+  if {![dict exists $early_pins $key] || $clock_pin ni [dict get $early_pins $key]} {
+    dict set early_gates $key $gate
+    dict lappend early_pins $key $clock_pin
+  }
+}
+
+set early_taps {}
+foreach tap [free_clock_nets $tech(clock_buffers) $corner] {
+  if {![string match *_clock_driver_* [[[net_driver [lindex $tap 0]] getInst] getName]]} {
+    lappend early_taps $tap
+  }
+}
+set gate_master [[ord::get_db] findMaster $clock_tree(gate_cell)]
+set early_index 0
+dict for {key capture_pins} $early_pins {
+  set gate [dict get $early_gates $key]
+  foreach cluster [clock_clusters $capture_pins $clock_tree(gate_cluster)] {
+    set name early_capture_$early_index
+    lassign [clock_mean_point $cluster] x y
+    set net [odb::dbNet_create $db_block ${name}_clock]
+    $net setSigType CLOCK
+    if {$gate eq ""} {
+      set driver ""
+      set input_net $net
+      clock_move_loads $cluster $net
+      set delay 0
+    } else {
+      set driver [odb::dbInst_create $db_block $gate_master $name]
+      foreach pin_name {ENA SE} {
+        [$driver findITerm $pin_name] connect [[$gate findITerm $pin_name] getNet]
+      }
+      [$driver findITerm GCLK] connect $net
+      clock_move_loads $cluster $net
+      $driver setLocation [expr {round($x * $dbu - [$gate_master getWidth] / 2.0)}] \
+        [expr {round($y * $dbu - [$gate_master getHeight] / 2.0)}]
+      $driver setPlacementStatus PLACED
+      set delay $clock_tree(leaf_delay)
+    }
+    set near_taps {}
+    foreach tap $early_taps {
+      lassign [lrange $tap 2 3] tap_x tap_y
+      if {abs($tap_x - $x * $dbu) + abs($tap_y - $y * $dbu) <= $clock_tree(early_reach) * $dbu} {
+        lappend near_taps $tap
+      }
+    }
+    if {![llength $near_taps]} {
+      flow_fail "no clock net within $clock_tree(early_reach) um of $name"
+    }
+    set tap [nearest_tap $near_taps [expr {$early_target - $delay}]]
+    for {set round 0} {$round < 2} {incr round} {
+      if {$driver eq ""} {
+        clock_move_loads $cluster [lindex $tap 0]
+      } else {
+        clock_move_loads [list [$driver findITerm CLK]] [lindex $tap 0]
+      }
+      estimate_parasitics -placement
+      set arrival [pins_arrival $cluster $corner]
+      puts [format "FLOW %s: %d registers of %s at %.1f ps against %.1f ps, fed from %s" $name \
+        [llength $cluster] $key $arrival $early_target [[lindex $tap 0] getName]]
+      set tap [nearest_tap $near_taps [expr {[lindex $tap 1] - ($arrival - $early_target)}]]
+    }
+    if {$driver eq ""} {
+      odb::dbNet_destroy $net
+    }
+    incr early_index
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Slice leaf drivers
 # ------------------------------------------------------------------------------
 
-# Each slice column gets its own driver in its pin channel, beside the middle
-# of its four clock pins. The macros are clocked a little ahead of the flops,
-# which leaves hold margin on the write pins and setup margin on the reads.
+# M5 supply straps of the core grid, as x centres in DBU
+set straps {}
+foreach swire [[$db_block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} {
+      continue
+    }
+    if {[$box yMax] - [$box yMin] > 2 * [$box getDX]} {
+      lappend straps [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+}
+set straps [lsort -integer -unique $straps]
+
+# Each slice column gets its own driver in its pin channel, at the middle of
+# its four clock pins in height. The driver stands beside the first supply
+# strap into the channel from the pins, because its current at the end of a
+# long rail gave the worst static drop of the channel (10 mV, 1.6%). The
+# macros are clocked a little ahead of the flops, which leaves hold margin
+# on the write pins and setup margin on the reads.
 set target [expr {$flop_mean - $clock_tree(macro_lead)}]
 set offset [expr {round($clock_tree(leaf_offset) * $dbu)}]
+set leaf_width [[[ord::get_db] findMaster $clock_tree(leaf_buffer)] getWidth]
 set drivers [dict create]
 dict for {slice slice_pins} $column_pins {
   set xs {}
@@ -191,58 +412,89 @@ dict for {slice slice_pins} $column_pins {
   }
   set macro_box [[[lindex $slice_pins 0] getInst] getBBox]
   if {[tcl::mathfunc::min {*}$xs] > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
-    set x [expr {[tcl::mathfunc::max {*}$xs] + $offset}]
+    set edge [expr {[tcl::mathfunc::max {*}$xs] + $offset}]
+    set x $edge
+    foreach strap $straps {
+      if {$strap >= $edge} {
+        set x $strap
+        break
+      }
+    }
   } else {
-    set x [expr {[tcl::mathfunc::min {*}$xs] - $offset - [[[ord::get_db] findMaster $clock_tree(leaf_buffer)] getWidth]}]
+    set edge [expr {[tcl::mathfunc::min {*}$xs] - $offset}]
+    set x $edge
+    foreach strap [lreverse $straps] {
+      if {$strap <= $edge} {
+        set x $strap
+        break
+      }
+    }
   }
+  set x [expr {$x - $leaf_width / 2}]
   set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
   dict set drivers $slice [add_leaf_driver slice_clock_driver_$slice $clock_tree(leaf_buffer) $slice_pins $x $y]
 }
 
 # Each driver is fed from the free clock net whose arrival brings its pins
 # closest to the target. The first choice assumes the driver's own delay, the
-# second corrects it by what was measured.
+# second corrects it by what was measured. The taps are coarse, so each
+# driver ends on the tap that measured closest in either round.
 set taps {}
 foreach tap [free_clock_nets $tech(clock_buffers) $corner] {
   if {![string match *_clock_driver_* [[[net_driver [lindex $tap 0]] getInst] getName]]} {
     lappend taps $tap
   }
 }
-set wanted [dict create]
-set fed    [dict create]
+proc slice_arrival {pins corner} {
+  set names [lmap {iterm net} $pins {
+    format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]
+  return [mean_arrival $names $corner]
+}
+
+set closest [dict create]
 dict for {slice driver} $drivers {
-  dict set wanted $slice [expr {$target - $clock_tree(leaf_delay)}]
+  set tap [nearest_tap $taps [expr {$target - $clock_tree(leaf_delay)}]]
+  feed_leaf_driver $driver [lindex $tap 0]
+  dict set closest $slice [list $tap inf]
 }
 for {set round 0} {$round < 2} {incr round} {
-  dict for {slice driver} $drivers {
-    set best ""
-    set best_miss inf
-    foreach tap $taps {
-      set miss [expr {abs([lindex $tap 1] - [dict get $wanted $slice])}]
-      if {$miss < $best_miss} {
-        set best $tap
-        set best_miss $miss
-      }
-    }
-    feed_leaf_driver $driver [lindex $best 0]
-    dict set fed $slice [lindex $best 1]
-  }
   estimate_parasitics -placement
   dict for {slice driver} $drivers {
-    set names [lmap {iterm net} [dict get $column_pins $slice] {
-      format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-    }]
-    set arrival [mean_arrival $names $corner]
-    dict set wanted $slice [expr {[dict get $fed $slice] - ($arrival - $target)}]
+    set arrival [slice_arrival [dict get $column_pins $slice] $corner]
+    lassign [dict get $closest $slice] tap miss
+    set fed_net [[$driver findITerm A] getNet]
+    set fed [lindex [lsearch -inline -index 0 $taps $fed_net] 1]
+    if {abs($arrival - $target) < $miss} {
+      dict set closest $slice [list [list $fed_net $fed] [expr {abs($arrival - $target)}]]
+    }
     puts [format "FLOW slice %d macro clock %.1f ps against %.1f ps, fed from %s" \
-      $slice $arrival $target [[[$driver findITerm A] getNet] getName]]
+      $slice $arrival $target [$fed_net getName]]
+    if {$round == 0} {
+      feed_leaf_driver $driver [lindex [nearest_tap $taps [expr {$fed - ($arrival - $target)}]] 0]
+    } else {
+      feed_leaf_driver $driver [lindex [dict get $closest $slice] 0 0]
+    }
   }
+}
+estimate_parasitics -placement
+dict for {slice driver} $drivers {
+  puts [format "FLOW slice %d macro clock %.1f ps, fed from %s" $slice \
+    [slice_arrival [dict get $column_pins $slice] $corner] [[[$driver findITerm A] getNet] getName]]
 }
 
 # Repair must leave the drivers and their nets as they are. Their supply
 # pins are joined first, because a dont_touch instance takes no new connection.
 global_connect
-foreach driver [concat [dict values $drivers] [dict values $gate_drivers]] {
+foreach driver [dict values $drivers] {
   set_dont_touch [get_cells [$driver getName]]
   set_dont_touch [get_nets [[[$driver findITerm Y] getNet] getName]]
 }
+
+# ------------------------------------------------------------------------------
+# Gate enables
+# ------------------------------------------------------------------------------
+
+# Each enable now reaches every copy of its gate across the gate's registers.
+estimate_parasitics -placement
+repair_design

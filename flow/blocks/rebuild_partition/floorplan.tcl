@@ -240,9 +240,13 @@ add_pdn_connect -grid partition_grid -layers {M1 M2}
 add_pdn_connect -grid partition_grid -layers {M2 M5}
 add_pdn_connect -grid partition_grid -layers {M5 M6}
 
-# The macros' supply pins are M4 bars across their width, met by the M5 straps.
+# The macros' supply pins are M4 bars across their width, met by the M5
+# straps of both grids.
 define_pdn_grid -name accumulator_grid -macro -cells [$macro_master getName] \
   -voltage_domains CORE -halo [lrepeat 4 $floorplan(halo)]
+add_pdn_stripe -grid accumulator_grid -layer M5 -width $grid(m5_width) -spacing $grid(m5_spacing) \
+  -pitch $grid(macro_m5_pitch) -offset $grid(macro_m5_offset)
 add_pdn_connect -grid accumulator_grid -layers {M4 M5}
+add_pdn_connect -grid accumulator_grid -layers {M5 M6}
 
 pdngen

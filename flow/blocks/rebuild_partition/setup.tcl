@@ -51,6 +51,13 @@ set grid(m6_spacing)           0.096
 set grid(m6_pitch)             5.4
 set grid(m6_offset)            1.35
 
+# Extra M5 straps over each accumulator macro, where its 9.9 mW enters
+# through the M4 supply bars. The pin channels keep the 5.4 um pitch, since
+# every strap there puts an M2 to M5 via stack on each rail and takes the M3
+# and M4 tracks that the macro pins leave on.
+set grid(macro_m5_pitch)       1.08
+set grid(macro_m5_offset)      0.54
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
@@ -59,7 +66,19 @@ set clock_tree(root_buffer)       BUFx16f_ASAP7_75t_SL
 set clock_tree(cluster_size)      20
 set clock_tree(cluster_diameter)  40
 set clock_tree(leaf_buffer)       BUFx12f_ASAP7_75t_SL
-set clock_tree(gate_buffer)       BUFx8_ASAP7_75t_SL
+
+# Registers below one clock gate copy, and the copies' cell
+set clock_tree(gate_cluster)      16
+set clock_tree(gate_cell)         ICGx4_ASAP7_75t_SL
+
+# Registers that capture these inputs are clocked this many ps ahead of the
+# flop mean, because their budgets leave no room for hold buffers at the pin
+set clock_tree(early_ports)       {in_coef}
+set clock_tree(early_lead)        20
+set clock_tree(early_reach)       30
+
+# Longest half perimeter of a leaf net, its driver included, in um
+set clock_tree(leaf_span)         30
 
 # Gap between a slice's clock pins and its leaf driver, in um
 set clock_tree(leaf_offset)       1.5
@@ -74,3 +93,10 @@ set clock_tree(leaf_delay)        40
 
 # Share of the chip insertion delay that the partition may take, in ps
 set clock_tree(insertion_share)   250
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Hold repair at the tree stage keeps the stage's 40 ps of setup margin
+set repair(tree_hold_keeps_setup) 1

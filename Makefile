@@ -12,6 +12,7 @@ PYTHON_EXE     ?= python3
 ABSTRACT_SOURCE ?= 6_final
 CORNERS        := slow typical fast
 BLOCKS         := rebuild_partition imber_ecr
+ECO_BLOCKS     := rebuild_partition
 
 export BLOCK NUM_THREADS PYTHON_EXE ABSTRACT_SOURCE
 export PROJECT_ROOT := $(CURDIR)
@@ -24,7 +25,7 @@ endif
 OPENROAD       := openroad -no_init -no_splash -exit
 FLOW_LIB       := $(wildcard flow/lib/*.tcl)
 
-.PHONY: help tech synth synth-timing floorplan gpl place cts grt route final gds abstract views signoff power-sources FORCE
+.PHONY: help tech synth synth-timing floorplan gpl place cts grt route eco final gds abstract views signoff power-sources FORCE
 .PHONY: check-floorplan check-floorplan-bad ci-flow ci-early ci-signoff ci
 .PHONY: check-scan-partition check-scan-top
 FORCE:
@@ -68,6 +69,7 @@ views_of        = $(addprefix build/$(1)/views/,$(1).lef $(foreach corner,$(CORN
 block_views     = $(foreach hard,$(call hard_blocks,$(1)),$(call views_of,$(hard)))
 block_gds       = $(foreach hard,$(call hard_blocks,$(1)),build/$(hard)/6_final.gds)
 spefs_of        = $(foreach corner,$(CORNERS),build/$(1)/6_final.$(corner).spef)
+routed_stage    = $(if $(filter $(1),$(ECO_BLOCKS)),5_eco,5_route)
 final_files     = $(addprefix build/$(1)/,6_final.odb 6_final.def 6_final.v 6_final.gds_inputs) $(call spefs_of,$(1))
 abstract_inputs = build/$(1)/$(ABSTRACT_SOURCE).odb $(if $(filter 6_final,$(ABSTRACT_SOURCE)),$(call spefs_of,$(1)))
 handoff_sources = build/$(1)/6_final.gds build/$(1)/6_final.v $(call spefs_of,$(1)) $(call views_of,$(1)) \
@@ -138,12 +140,20 @@ build/$(1)/route.stamp: FORCE build/$(1)/5_grt.odb flow/stages/route.tcl $(FLOW_
 build/$(1)/5_route.odb: build/$(1)/route.stamp
 	$(call run_stage,$(1),route)
 
-# Fill, extraction and final timing
-build/$(1)/final.stamp: FORCE build/$(1)/5_route.odb flow/stages/final.tcl $(FLOW_LIB) $(call block_settings,$(1)) build/tech/tech.tcl $(call block_views,$(1))
+# Timing repair on the routed database with extracted parasitics
+build/$(1)/eco.stamp: FORCE build/$(1)/5_route.odb flow/stages/eco.tcl $(FLOW_LIB) $(call block_settings,$(1)) build/tech/tech.tcl $(call block_views,$(1))
+	$$(stamp)
+
+build/$(1)/5_eco.odb: build/$(1)/eco.stamp
+	$(call run_stage,$(1),eco)
+
+# Fill, extraction and final timing, from the ECO stage where the block has one
+build/$(1)/final.stamp: FORCE build/$(1)/$(call routed_stage,$(1)).odb flow/stages/final.tcl $(FLOW_LIB) $(call block_settings,$(1)) build/tech/tech.tcl $(call block_views,$(1))
 	$$(stamp)
 
 $(call final_files,$(1)) &: build/$(1)/final.stamp
-	$(call run_stage,$(1),final)
+	@mkdir -p build/$(1)/logs
+	BLOCK=$(1) ROUTED_STAGE=$(call routed_stage,$(1)) $(OPENROAD) flow/stages/final.tcl 2>&1 | tee build/$(1)/logs/final.log
 	BLOCK=$(1) STAGE=6_final QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/stages/image.tcl 2>&1 \
 	  | tee build/$(1)/logs/image_final.log
 
@@ -196,6 +206,7 @@ place:     build/$(BLOCK)/3_place.odb
 cts:       build/$(BLOCK)/4_cts.odb
 grt:       build/$(BLOCK)/5_grt.odb
 route:     build/$(BLOCK)/5_route.odb
+eco:       build/$(BLOCK)/5_eco.odb
 final:     build/$(BLOCK)/6_final.odb
 gds:       build/$(BLOCK)/6_final.gds
 abstract:  $(call views_of,$(BLOCK))
@@ -304,6 +315,7 @@ ci:
 help:
 	@echo "make tech                          technology set-up in build/tech"
 	@echo "make synth|floorplan|gpl|place|cts|grt|route|final|gds BLOCK=rebuild_partition|imber_ecr"
+	@echo "make eco BLOCK=rebuild_partition   timing repair on the routed database, ahead of final"
 	@echo "make abstract BLOCK=...            LEF and Liberty views (ABSTRACT_SOURCE=$(ABSTRACT_SOURCE))"
 	@echo "make views BLOCK=...               hand-off views in build/BLOCK/handoff"
 	@echo "make signoff                       every level to GDS, then sign-off and SIGNOFF_CHECKS"

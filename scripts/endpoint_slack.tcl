@@ -87,7 +87,13 @@ if {![llength $rows]} {
 
 file mkdir [file dirname $output]
 set channel [open $output.partial w]
-puts $channel "# $block [file tail $input], parasitics [expr {$parasitics eq {global_route} ? {from global routes} : [file tail $parasitics]}], $corner corner"
+if {$parasitics eq "global_route"} {
+  set values [expr {[info exists tech(rc,$block)] ? "the layer R and C fitted for $block" : "the platform's layer R and C"}]
+  set source "estimated from global routes with $values"
+} else {
+  set source "extracted by OpenRCX, [file tail $parasitics]"
+}
+puts $channel "# $block [file tail $input], parasitics $source, $corner corner"
 foreach row [lsort -real -index 1 $rows] {
   puts $channel [format "%s %.2f" {*}$row]
 }

@@ -8,9 +8,11 @@ foreach file [glob $::env(PROJECT_ROOT)/flow/lib/*.tcl] {
 set block [start_stage final]
 set dir   [block_dir $block]
 
+# The routed database, or its ECO stage where the block has one
+set routed [expr {[info exists ::env(ROUTED_STAGE)] ? $::env(ROUTED_STAGE) : "5_route"}]
 set ::clock_tree_built 1
 set corners [list $tech(slow_corner) $tech(typical_corner) $tech(fast_corner)]
-load_stage $block 5_route $corners
+load_stage $block $routed $corners
 set reports [report_dir $block]
 
 # ------------------------------------------------------------------------------

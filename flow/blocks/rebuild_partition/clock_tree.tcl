@@ -438,12 +438,31 @@ dict for {slice slice_pins} $column_pins {
 # Each driver is fed from the free clock net whose arrival brings its pins
 # closest to the target. The first choice assumes the driver's own delay, the
 # second corrects it by what was measured. The taps are coarse, so each
-# driver ends on the tap that measured closest in either round.
-set taps {}
+# driver ends on the tap that measured closest in either round. Only nets
+# whose driver stands within 40 um are taken, because five drivers fed from
+# the free registers' root net loaded it with their wires, and the macros
+# came out at 232 to 240 ps against a target of 172 ps.
+set tap_reach 40
+set all_taps {}
 foreach tap [free_clock_nets $tech(clock_buffers) $corner] {
   if {![string match *_clock_driver_* [[[net_driver [lindex $tap 0]] getInst] getName]]} {
-    lappend taps $tap
+    lappend all_taps $tap
   }
+}
+proc taps_near {taps inst reach} {
+  lassign [$inst getLocation] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set near {}
+  foreach tap $taps {
+    lassign [lrange $tap 2 3] tap_x tap_y
+    if {abs($tap_x - $x) + abs($tap_y - $y) <= $reach * $dbu} {
+      lappend near $tap
+    }
+  }
+  if {![llength $near]} {
+    flow_fail "no clock net within $reach um of [$inst getName]"
+  }
+  return $near
 }
 proc slice_arrival {pins corner} {
   set names [lmap {iterm net} $pins {
@@ -453,8 +472,10 @@ proc slice_arrival {pins corner} {
 }
 
 set closest [dict create]
+set slice_taps [dict create]
 dict for {slice driver} $drivers {
-  set tap [nearest_tap $taps [expr {$target - $clock_tree(leaf_delay)}]]
+  dict set slice_taps $slice [taps_near $all_taps $driver $tap_reach]
+  set tap [nearest_tap [dict get $slice_taps $slice] [expr {$target - $clock_tree(leaf_delay)}]]
   feed_leaf_driver $driver [lindex $tap 0]
   dict set closest $slice [list $tap inf]
 }
@@ -464,6 +485,7 @@ for {set round 0} {$round < 2} {incr round} {
     set arrival [slice_arrival [dict get $column_pins $slice] $corner]
     lassign [dict get $closest $slice] tap miss
     set fed_net [[$driver findITerm A] getNet]
+    set taps [dict get $slice_taps $slice]
     set fed [lindex [lsearch -inline -index 0 $taps $fed_net] 1]
     if {abs($arrival - $target) < $miss} {
       dict set closest $slice [list [list $fed_net $fed] [expr {abs($arrival - $target)}]]

@@ -30,20 +30,19 @@ report_corners $block 5_eco_pre_repair
 # ------------------------------------------------------------------------------
 
 # Only the cells that the repair adds or resizes may move in legalization,
-# so every other cell is locked around it. The earlier round, which grew to
-# over 400,000 router markers in its first pass, ran after fill, placed its
-# buffers among the fillers and left the changed nets with their old wires
-# and guides. This one runs before fill, and the changed nets are routed
-# again from an incremental global route.
+# so every other cell is locked around it.
 set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# The repair keeps 5 ps of setup and hold, since sign-off extracts again and
+# read 7.7 ps better setup than the flow on the reset path of R12.
+set eco_margin_ps 5
 global_route -start_incremental
-repair_setup 0
-repair_hold 0
-repair_shift_hold $block 0
+repair_setup $eco_margin_ps
+repair_hold $eco_margin_ps
+repair_shift_hold $block $eco_margin_ps
 
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -84,6 +83,17 @@ foreach net [dict values $touched] {
 puts "FLOW [dict size $touched] nets on changed cells routed again"
 global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
 global_connect
+
+# The detailed router routes every net that has guides, and the routed
+# database keeps the guides of its first route. With them, an earlier round
+# routed all 32,000 nets again over their own wires and grew to over 400,000
+# markers in its first pass (626,019 in a trial of this stage). Only the
+# changed nets keep their guides.
+foreach net [[ord::get_db_block] getNets] {
+  if {![dict exists $touched [$net getName]]} {
+    $net clearGuides
+  }
+}
 
 # ------------------------------------------------------------------------------
 # Detailed route of the changed nets

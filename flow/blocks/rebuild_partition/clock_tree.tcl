@@ -517,6 +517,11 @@ foreach driver [dict values $drivers] {
 # Gate enables
 # ------------------------------------------------------------------------------
 
-# Each enable now reaches every copy of its gate across the gate's registers.
+# Each enable now reaches every copy of its gate across the gate's
+# registers, and scan_en reaches the SE pin of every copy. Repair skips a net
+# that case analysis holds, so that of scan_en is lifted for it, as at
+# placement. Without it the copies' SE pins saw 0.86 ns of slew (R17).
 estimate_parasitics -placement
-repair_design
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]

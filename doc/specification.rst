@@ -654,9 +654,11 @@ the clock pin, where a single gate near the root had put the beat registers
 behind 100 um of wire and a gated tree of three levels. A leaf buffer whose
 net spans more than 30 um, the buffer's own place included, is moved to its
 registers or split. The registers that capture ``in_coef`` get copies of
-their own, clocked about 20 ps ahead of the mean, so that the pin needs no
-hold buffer in its 315 ps inside budget. Each slice column's macro clock
-driver stands beside the first M5 supply strap of its pin channel.
+their own, aimed 20 ps ahead of the mean from clock nets within 30 um, so
+that the pin needs fewer hold buffers in its 315 ps inside budget. Each slice
+column's macro clock driver is fed from a clock net within 40 um and stands
+beside the first M5 supply strap of its pin channel. Hold repair at the tree
+stage keeps the stage's 40 ps setup margin.
 
 The two segments add to 550 ps, to which the top's own sinks are balanced, and
 the remaining 45 ps cover the difference between the trial tree and the final

@@ -28,6 +28,7 @@ R13    rebuild_partition  sign-off, record   +1.5      0           -2.2    0    
 R14    imber_ecr          clock tree         -177.8    --          +4.6    --        --   7,746             r14_top_clock_tree
 R15    imber_ecr          final and GDS      -385.4    -91,289     -290.8  0         32   9,039             r15_top_back_end
 R16    rebuild_partition  views (trial)      +8.4      0           -74.7   0         0    4,567             r16_partition_trial
+R17    rebuild_partition  sign-off, record   +0.03     0           -2.1    0         0    4,393 um2         r17_partition_closure
 =====  =================  =================  ========  ==========  ======  ========  ===  ================  ================================
 
 (*) from a trial global route of the top after placement, made on a scratch
@@ -38,7 +39,9 @@ The partition has been routed, streamed to GDS and through full sign-off
 runs (R12, R13). The top has its clock tree, is routed and extracted, has
 its GDS and has had its first full sign-off run (R15). Its table figures are
 the flow's own after extraction. R16 was a trial of partition fixes on a scratch copy,
-and none of them is committed.
+and none of them is committed. R17 rebuilt the partition on the committed
+flow with gate copies, macro straps and a second budget split, and was
+signed off in full.
 
 2. Known weaknesses of the checks
 =================================
@@ -69,3 +72,6 @@ not yet answered.
   overwrote.
 - The correlation check compares extraction with global-route parasitics,
   which misread the nets that cross the partitions (R15).
+- The partition's correlation misses on the slice 6 and 7 ``scaled_beat``
+  registers (up to +75.3 ps) are not explained by wire R and C, which the
+  refit of R17 left within 2% of extraction.

@@ -20,15 +20,17 @@ routing counts M7 over the partitions as blocked, so every net between the
 strips runs through the channels and round the column. The placed top is in
 `doc/images/imber_ecr_placed.png` (run R14) and the routed partition, with its
 eight accumulator macro columns in mirrored pairs around their pin channels,
-in `doc/images/rebuild_partition_routed.png` (run R12).
+in `doc/images/rebuild_partition_routed.png` (run R17).
 
 **Status: not signed off.** Both levels are placed at full size within the
-5% window of the period: the partition at +85.2 ps (R12) and the top at
-+33.1 ps with views of the routed partition (R14). The partition has been
-routed, streamed to GDS and through a full sign-off run, which fails on hold
-at the fast corner (-2.2 ps on one endpoint), clock-pin slew (114 ps against
-60 on 51 pins) and static IR drop (2.2% against its 1.0% share) (R12, R13).
-Its other 24 checks pass, DRC and LVS included. The top now has its clock
+5% window of the period: the partition at +82.2 ps (R17) and the top at
++33.1 ps with views of the routed partition (R14). The partition was rebuilt
+with clock gate copies, M5 straps over its macros and a second budget split,
+routed, streamed to GDS and signed off in full (R17). Setup passes at
++0.03 ps and clock-pin slew at 53.6 ps. The run fails on the slew of
+`scan_en` at the gate copies (0.86 ns on 223 pins), hold at the fast corner
+(-2.1 ps on 3 endpoints) and static drop on VSS (1.04% against its 1.0%
+share). Its other 24 checks pass, DRC and LVS included. The top now has its clock
 tree, detailed routing, extraction and GDS, and its first full sign-off run
 (R15). That run ends in SIGNOFF FAIL with slack, clocks, electrical, IR, DRC,
 routing and levels open: setup -379.1 ps at SS and hold -290.8 ps at FF,
@@ -52,22 +54,22 @@ in the following table.
 | Coverage from the bench | 90% lines and branches | 99.8% lines, 99.4% branches (top); 100% (partition) | R11, R13 |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20, 4 survivors listed | R11 |
 | Port-to-write latency | at most 7 cycles | 6 cycles, held by two assertions in every bench run | R11 |
-| Partition cells | about 26,000 | 25,512 in the synthesis netlist as sign-off counts them (LANES 64, the upper bound); 31,390 routed | R12 |
+| Partition cells | about 26,000 | 25,512 in the synthesis netlist as sign-off counts them (LANES 64, the upper bound); 30,264 routed | R12, R17 |
 | Top cells | about 17,000 (34,000 locked) | 41,165 at synthesis | R11 |
-| Partition utilization | 52% | 52.5% placed, core 199.7 x 75.6 um | R12 |
+| Partition utilization | 52% | 52.5% placed, core 199.7 x 75.6 um | R17 |
 | Channels between partitions | at most 12 um | 11.98 um | R04 |
-| Setup WNS at SS, placed | +85 ps | partition +85.2 ps; top +33.1 ps | R12, R14 |
-| Setup WNS at SS, after the tree | +40 ps | partition +2.5 ps; top -110.1 ps after repair | R12, R15 |
-| Setup WNS at SS, routed and extracted | 0 | partition +1.5 ps; top -379.1 ps (sign-off) | R13, R15 |
-| Hold, every corner | 0 | partition -2.2 ps at FF on one endpoint; top -290.8 ps at FF (sign-off), +9.6 ps after the tree | R13, R15 |
-| Insertion delay, skew | 595 ps, 100 ps (partition share 250 ps) | partition 302 ps and 154 ps spread at SS; flat 998.7 ps and 388.1 ps skew at SS (`check-insertion`) | R12, R15 |
-| Clock-pin slew at TT | 60 ps | partition 114 ps on 51 of 3,961 pins | R13 |
-| SLVT share | at most 35% | partition 3.9%, top 12.4% on the final netlists | R12, R15 |
-| Hold buffers | under 10% of cell area | partition 6.3%, top 2.52% on the final netlists | R12, R15 |
-| Static IR drop | 2.0% top, 1.0% partition | partition 2.2%; top 10.56% on VSS | R13, R15 |
-| Estimated against extracted slack | 30 ps, mean 10 ps | partition: 45 of 1,000 endpoints outside, mean -7.2 ps; top: 640 outside, mean +52.4 ps | R12, R15 |
-| DRC, LVS, antenna, routing | clean | partition clean; top LVS and antenna clean, 121 DRC and 32 router markers on the clock's double-width wires | R13, R15 |
-| Sign-off | SIGNOFF PASS | partition SIGNOFF FAIL (hold, slew, IR); top SIGNOFF FAIL (slack, clocks, electrical, IR, DRC, routing, levels) | R13, R15 |
+| Setup WNS at SS, placed | +85 ps | partition +82.2 ps; top +33.1 ps | R17, R14 |
+| Setup WNS at SS, after the tree | +40 ps | partition +45.0 ps; top -110.1 ps after repair | R17, R15 |
+| Setup WNS at SS, routed and extracted | 0 | partition +0.03 ps; top -379.1 ps (sign-off) | R17, R15 |
+| Hold, every corner | 0 | partition -2.1 ps at FF on 3 endpoints; top -290.8 ps at FF (sign-off), +9.6 ps after the tree | R17, R15 |
+| Insertion delay, skew | 595 ps, 100 ps (partition share 250 ps) | partition 237.6 ps and 125 ps spread at SS; flat 998.7 ps and 388.1 ps skew at SS (`check-insertion`), with the partition of R12 | R17, R15 |
+| Clock-pin slew at TT | 60 ps | partition 53.6 ps, no pin over | R17 |
+| SLVT share | at most 35% | partition 3.8%, top 12.4% on the final netlists | R17, R15 |
+| Hold buffers | under 10% of cell area | partition 4.92%, top 2.52% on the final netlists | R17, R15 |
+| Static IR drop | 2.0% top, 1.0% partition | partition 1.04% on VSS, 0.77% on VDD; top 10.56% on VSS | R17, R15 |
+| Estimated against extracted slack | 30 ps, mean 10 ps | partition: 27 of 1,000 endpoints outside, mean -2.9 ps; top: 640 outside, mean +52.4 ps | R17, R15 |
+| DRC, LVS, antenna, routing | clean | partition clean; top LVS and antenna clean, 121 DRC and 32 router markers on the clock's double-width wires | R17, R15 |
+| Sign-off | SIGNOFF PASS | partition SIGNOFF FAIL (electrical, hold, IR on VSS); top SIGNOFF FAIL (slack, clocks, electrical, IR, DRC, routing, levels) | R17, R15 |
 
 Every open item stands in `signoff/pending` with its figure.
 

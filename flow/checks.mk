@@ -148,6 +148,9 @@ check-margins-bad:
 # Layer R and C fitted to extraction
 # ------------------------------------------------------------------------------
 
+# The partition estimates with the values of flow/tech/layer_rc.tcl, so the
+# fit starts from them and writes them again.
+
 RC_INPUT       ?= build/rebuild_partition/$(FINAL_STAGE).odb
 RC_RUN         ?= the partition's final database
 
@@ -156,7 +159,7 @@ fit-rc:
 	CHECK_INPUT=$(RC_INPUT) OUTPUT=$(CHECK_DIR)/layer_rc/nets.csv \
 	  $(OPENROAD_CHECK) scripts/layer_rc_data.tcl > $(CHECK_DIR)/layer_rc/extract.log 2>&1 \
 	  || { tail -n 2 $(CHECK_DIR)/layer_rc/extract.log; exit 1; }
-	$(PYTHON_EXE) scripts/fit_layer_rc.py $(CHECK_DIR)/layer_rc/nets.csv build/tech/tech.tcl \
+	$(PYTHON_EXE) scripts/fit_layer_rc.py $(CHECK_DIR)/layer_rc/nets.csv flow/tech/layer_rc.tcl \
 	  --source $(RC_INPUT) --run "$(RC_RUN)" --out flow/tech/layer_rc.tcl | tee $(CHECK_DIR)/layer_rc/fit.rpt
 
 # A placed database has no routed wire to fit to

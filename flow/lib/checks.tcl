@@ -128,3 +128,14 @@ proc check_macros {} {
   }
   puts "FLOW [expr {[llength $boxes] / 2}] macros fixed, inside the core and clear of each other"
 }
+
+# Markers that the detailed router left in its report
+proc route_violations {report} {
+  if {![file readable $report]} {
+    return 0
+  }
+  set channel [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $count
+}

@@ -108,12 +108,7 @@ if {[dict size $touched]} {
 }
 save_stage $block 5_eco
 
-set violations 0
-if {[file readable $reports/5_eco_drc.rpt]} {
-  set channel [open $reports/5_eco_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-}
+set violations [route_violations $reports/5_eco_drc.rpt]
 check_supplies
 check_macros
 lassign [hold_buffer_figures] hold_count hold_area

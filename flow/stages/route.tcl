@@ -34,12 +34,7 @@ global_connect
 save_stage $block 5_route
 
 # The router writes its final markers to the report. Any marker stops here.
-set violations 0
-if {[file readable $reports/5_route_drc.rpt]} {
-  set channel [open $reports/5_route_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-}
+set violations [route_violations $reports/5_route_drc.rpt]
 
 set antenna_nets [check_antennas -report_file $reports/5_route_antenna.rpt]
 

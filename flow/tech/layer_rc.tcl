@@ -25,20 +25,3 @@ set_layer_rc -via V5 -resistance 1.18E-02
 set_layer_rc -via V6 -resistance 8.20E-03
 set_layer_rc -via V7 -resistance 8.20E-03
 set_layer_rc -via V8 -resistance 6.30E-03
-set_layer_rc -layer M1 -resistance 7.04175E-02 -capacitance 1.00000E-10
-set_layer_rc -layer M2 -resistance 3.06183E-02 -capacitance 1.79325E-01
-set_layer_rc -layer M3 -resistance 3.17764E-02 -capacitance 1.65770E-01
-set_layer_rc -layer M4 -resistance 1.82218E-02 -capacitance 1.71476E-01
-set_layer_rc -layer M5 -resistance 1.90757E-02 -capacitance 1.87623E-01
-set_layer_rc -layer M6 -resistance 1.19608E-02 -capacitance 1.77395E-01
-set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 1.47030E-01
-set_wire_rc -signal -resistance 2.32523E-02 -capacitance 1.74435E-01
-set_wire_rc -clock -resistance 2.61162E-02 -capacitance 1.74483E-01
-set_layer_rc -via V1 -resistance 1.72E-02
-set_layer_rc -via V2 -resistance 1.72E-02
-set_layer_rc -via V3 -resistance 1.72E-02
-set_layer_rc -via V4 -resistance 1.18E-02
-set_layer_rc -via V5 -resistance 1.18E-02
-set_layer_rc -via V6 -resistance 8.20E-03
-set_layer_rc -via V7 -resistance 8.20E-03
-set_layer_rc -via V8 -resistance 6.30E-03

@@ -36,8 +36,10 @@ In ``func`` the scan enable is held low by case analysis. In ``shift`` it is
 held high, and every clock runs at 10 ns, so only the chains carry data. No
 other case analysis is applied.
 
-Every clock gate is an ``ICGx1_ASAP7_75t_R`` with ``scan_en`` on its SE pin.
-With SE held high, OpenSTA passes no rising edge through the gate, so its own
+Every clock gate of the RTL is an ``ICGx1_ASAP7_75t_R`` with ``scan_en`` on
+its SE pin. At the clock tree stage both levels copy each gate for every
+cluster of 16 registers as an ``ICGx4_ASAP7_75t_SL`` with the same enable and
+SE, so ``scan_en`` then reaches every copy. With SE held high, OpenSTA passes no rising edge through the gate, so its own
 reports in ``shift`` show the gated registers as unclocked. Sign-off times them.
 
 3. Drive, load and derates

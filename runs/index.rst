@@ -73,5 +73,5 @@ not yet answered.
 - The correlation check compares extraction with global-route parasitics,
   which misread the nets that cross the partitions (R15).
 - The partition's correlation misses on the slice 6 and 7 ``scaled_beat``
-  registers (up to +75.3 ps) are not explained by wire R and C, which the
-  refit of R17 left within 2% of extraction.
+  registers (up to +75.3 ps, R17) come from long nets that detailed routing
+  made longer than global routing, which no layer fit can correct.

@@ -124,8 +124,12 @@ again (7,650 nets). The check compares the global-routed database
 
 With the new fit the mean is -2.5 ps and 27 endpoints stay outside. The wire
 estimate is within 2% of extraction on every layer (median), so the misses on
-the slice 6 and 7 ``scaled_beat`` registers are not wire R and C. They were
-not traced further.
+the slice 6 and 7 ``scaled_beat`` registers are not the layer values. They
+lie on the long nets from the coefficient multiples in the west to the
+eastern slices, which the detailed route made longer than the global route
+did. On the worst path the ``NOR2x1`` that drives the net into slice 7 takes
+115.4 ps estimated and 160.7 ps extracted, and the last wire 20.2 and
+45.6 ps.
 
 4. Budgets
 ==========

@@ -30,15 +30,16 @@ leaf test counts the buffer's own place, and a leaf wider than 30 um is
 moved to its registers or split (one leaf, two copies, in this run). Each
 slice's macro clock driver takes only clock nets within 40 um, and hold
 repair at the tree stage keeps the 40 ps setup margin. The trials are listed
-in the following table (SS, flow estimate, after the stage's repair).
+in the following table (SS, flow estimate, after the stage's repair; the
+first rows still had the first budgets of ``in_coef`` and ``out_ready``).
 
 =================================================  ===============  ===============  =========
 Trial                                              Flops (ps)       Macros (ps)      Setup
 =================================================  ===============  ===============  =========
 copies, gated nets built too                       205.5 to 284.0   136.5 to 223.4   +13.3
-copies, port net only                              148.2 to 236.3   126.4 to 182.7   -0.5
-as above, balance_levels, 12 copies a cluster      148.8 to 255.5   134.2 to 206.7   +19.4
-port net only, budgets split again (section 4)     148.2 to 236.3   126.4 to 182.7   +15.4
+copies, port net only, first budgets              148.2 to 236.3   126.4 to 182.7   -0.5
+in_coef at 600 ps, balance_levels, 12 per leaf     148.8 to 255.5   134.2 to 206.7   +19.4
+port net only, three budgets split (section 4)     148.2 to 236.3   126.4 to 182.7   +15.4
 early capture of three inputs from any net         154.3 to 251.8   129.0 to 167.1   +5.0
 early capture of in_coef, hold keeps the margin    148.2 to 251.0   126.4 to 182.7   +43.1
 early capture from nets within 30 um               148.2 to 236.3   126.4 to 182.7   +41.4
@@ -65,8 +66,8 @@ the free registers by 15 ps. Fed from nets within 30 um, as in this run, the
 copies came out at 204 ps against a target of 182 ps, so the run gained
 nothing from them, and the tree stage holds its margin by the hold repair's
 setup margin alone. The macro drivers are the weak point: their taps are
-coarse and load each other, and slice 7 ended at 237.6 ps, ahead of every
-flop but 108 ps behind slice 3.
+coarse and load each other, and after routing slice 7 came at 237.6 ps, later
+than every flop, and slice 3 at 112.6 ps.
 
 2. Power grid
 =============
@@ -136,8 +137,9 @@ did. On the worst path the ``NOR2x1`` that drives the net into slice 7 takes
 
 ``core_rst_n`` (720 to 620 ps), ``in_coef`` (650 to 600 ps) and ``out_ready``
 (520 to 480 ps) were split again where the top's side has margin, as derived
-in the constraints document, section 5.3. In this run ``core_rst_n`` is no
-longer among the worst paths.
+in the constraints document, section 5.3. In this run no path from these
+three inputs is among the worst at sign-off, which are drain paths into
+``out_crc`` (+0.03 ps at SS).
 
 5. ECO stage
 ============
@@ -147,7 +149,8 @@ extraction, legalizes only the new and resized cells, unroutes the nets on
 them and routes them again. With 5 ps margins it resized one cell and added
 44 hold buffers (91 nets). Its detailed route still grew in the first pass
 to 626,019 markers at 70%, because the routed database keeps the guides of
-every net and the router routed all of them again over their own wires (the
+every net, and the router read all 274,877 of them and laid its tracks for
+every net again over the wires that were there (the
 earlier round of R12 ran after fill with neither step, and its log stops at
 pin access). With the guides cleared on all but the 91 nets, the router took
 615 guides and had no marker up to 20%, then 858,201 at 90%. That cause was
@@ -178,7 +181,7 @@ clock-pin slew at TT                        114 on 51 pins    132 on 73 pins    
 static drop VDD / VSS                       2.20% / 2.19%     0.80% (estimate)  0.77% / 1.04%
 hold buffers, share of cell area            6.3%              7.4%              4.92%
 cell area (um2)                             4,497.6           4,566.5           4,393.3
-wire (um)                                   273,332           288,518           264,980
+wire (um)                                   273,332           288,518           264,217
 ==========================================  ================  ================  ================
 
 7. Failed or not checked

@@ -105,9 +105,13 @@ measured net by net. Sign-off reads the following::
     fail drop/VSS: 1.0417 % (at most 1), 7.29 mV at clkload0 (59.67, 38.34)
 
 The bank-0 macros are no longer the worst place. Both rails now peak at a
-level-1 buffer of the register tree and a dummy load beside it in the
-slice-1 pin channel, which stand away from a strap as the slice drivers did.
-The same treatment for the tree's own buffers was not tried.
+level-1 buffer of the register tree and a dummy load beside it, at the end
+of a rail next to the slice-1 macros, 4.1 um from the nearest strap, as the
+slice drivers were. With the two cells moved beside that strap, the own
+analysis of this database with this run's power reads 0.96% on VSS, and the
+next peak is another tree buffer at a rail end (``clkbuf_leaf_7_core_clk``,
+6.7 mV). Moving the tree's large buffers to the straps was not put into the
+flow or run.
 
 3. Layer R and C
 ================

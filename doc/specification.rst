@@ -718,6 +718,20 @@ clocked about 235 ps ahead of them. The top's scan chains are stitched again
 once the tree is built, so that the flops of one clock leaf net follow each
 other and few shift paths cross between branches.
 
+The partition's tree is built the same way. Each of its twelve clock gates is
+copied for every cluster of at most 16 registers, and each copy is an ICGx4
+cell at its cluster's centre that drives the registers without a tree of its
+own. The copies and the free registers then hang from one register tree below
+the clock pin, where a single gate near the root had put the beat registers
+behind 100 um of wire and a gated tree of three levels. A leaf buffer whose
+net spans more than 30 um, the buffer's own place included, is moved to its
+registers or split. The registers that capture ``in_coef`` get copies of
+their own, aimed 20 ps ahead of the mean from clock nets within 30 um, so
+that the pin needs fewer hold buffers in its 315 ps inside budget. Each slice
+column's macro clock driver is fed from a clock net within 40 um and stands
+beside the first M5 supply strap of its pin channel. Hold repair at the tree
+stage keeps the stage's 40 ps setup margin.
+
 The two segments add to 550 ps, to which the top's own sinks are balanced, and
 the remaining 45 ps cover the difference between the trial tree and the final
 one. The 67 macros have 131 clock pins, because each 64x64 macro has separate
@@ -729,10 +743,17 @@ on a trial tree before the top is balanced to it.
 10. Power grid
 ==============
 
-The partition grid has rails on M1 and M2 and straps on M5 and M6, with its
-supply pins on M6. The top uses the same layers in its strips, adds M7 straps
-that join the partitions' M6 pins, and carries a mesh on M8 and M9 that is fed
-at bump positions on M9.
+The partition grid has rails on M1 and M2 and straps on M5 and M6 at a
+5.4 um pitch, with its supply pins on M6. The top uses the same layers in its
+strips, adds M7 straps that join the partitions' M6 pins, and carries a mesh
+on M8 and M9 that is fed at bump positions on M9.
+
+Over each accumulator macro the partition adds M5 straps at a 1.08 um pitch,
+which meet the macro's M4 supply bars, because each macro draws about 10 mW
+through them. The pin channels keep the 5.4 um pitch, since every strap there
+puts an M2 to M5 via stack on each rail, where the macro pins need their M3
+and M4 tracks. The M6 straps, and so the partition's supply pins, are the
+same as before.
 
 The static drop limit of 3% per rail is shared between the levels, because
 their drops add. The split is given in the following table, at the 0.70 V of
@@ -943,11 +964,13 @@ written, but no stage reads it yet.
 -------------------------
 
 ``flow/tech/layer_rc.tcl`` holds the per-layer R and C that ``make fit-rc``
-(``scripts/fit_layer_rc.py``) fitted to OpenRCX extraction of 8,456 routed nets
-of the partition's final database of run R12. ``make_tech.tcl`` does not read
-it yet, so ``tech(rc)`` carries the platform's values, and only the scratch
-trial R16 has used the fit. The fitted values are compared with the platform's
-in the following table (R in ohm/um, C in fF/um).
+(``scripts/fit_layer_rc.py``) fits to OpenRCX extraction of the partition's
+final database. ``make_tech.tcl`` writes them as ``tech(rc,rebuild_partition)``
+beside the platform's ``tech(rc)``, and a block with a set of its own estimates
+with it, so the partition uses the fit and the top keeps the platform's values
+until it has a fit of its own. Run R20 estimated with the fit of 8,456 nets of
+run R12 and fitted its own 7,650 nets again. The fit of R12 is compared with
+the platform's values in the following table (R in ohm/um, C in fF/um).
 
 ===========  ==========  ==========  ==========  ==========  =========
 Layer        R platform  R fitted    C platform  C fitted    RC change
@@ -965,7 +988,7 @@ M1 and M7 carry no routed wire in the partition and keep the platform's
 values, and so do the vias. The fit is not a tightening in the sense of
 section 13.2. It moves the estimate toward extraction, and it lowers the
 resistance of M2 to M4 and of both default wires, so the estimated delay on
-those layers falls. Once it is read, the rule that the set-up only removes or
+those layers falls. For this item the rule that the set-up only removes or
 tightens holds for this item only through the correlation target (estimated
 slack within 30 ps of extracted slack on the 1,000 worst setup endpoints, mean
 offset under 10 ps), which ``check-correlation`` measures.

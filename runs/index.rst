@@ -30,6 +30,8 @@ R15  imber_ecr          final and GDS     -385.4    -91,289   -290.8  0         
 R16  rebuild_partition  views (trial)     +8.4      0         -74.7   0         0    --             4,567       r16_partition_trial
 R17  imber_ecr          synthesis         +124.0    0         --      --        --   42,859         7,660       r17_gate_enable
 R18  both               bench, mutants    --        --        --      --        --   --             --          r18_test_work
+R19  imber_ecr          global route      -92.7     -19,799   -24.7   0         --   58,967         --          r19_top_crossings
+R20  rebuild_partition  sign-off, record  +0.03     0         -2.1    0         0    30,264         4,393       r20_partition_closure
 ===  =================  ================  ========  ========  ======  ========  ===  =============  ==========  =============================
 
 (*) from a trial global route of the top after placement, made on a scratch
@@ -44,7 +46,10 @@ its GDS and has had its first full sign-off run (R15). Its table figures are
 the flow's own after extraction. R16 was a trial of partition fixes on a scratch copy,
 and none of them is committed. R17 changed the RTL after the freeze so that
 every clock-gate enable of the top comes from flops, and its slack is that of
-the synthesized netlist without wires.
+the synthesized netlist without wires. R19 took the top through global route
+with M7 open over the partitions and was stopped in detailed routing. R20
+rebuilt the partition on the committed flow with gate copies, macro straps
+and a second budget split, and was signed off in full.
 
 2. Known weaknesses of the checks
 =================================
@@ -81,3 +86,6 @@ not yet answered.
   overwrote.
 - The correlation check compares extraction with global-route parasitics,
   which misread the nets that cross the partitions (R15).
+- The partition's correlation misses on the slice 6 and 7 ``scaled_beat``
+  registers (up to +75.3 ps, R20) come from long nets that detailed routing
+  made longer than global routing, which no layer fit can correct.

@@ -30,7 +30,7 @@ R15  imber_ecr          final and GDS     -385.4    -91,289   -290.8  0         
 R16  rebuild_partition  views (trial)     +8.4      0         -74.7   0         0    --             4,567       r16_partition_trial
 R17  imber_ecr          synthesis         +124.0    0         --      --        --   42,859         7,660       r17_gate_enable
 R18  both               bench, mutants    --        --        --      --        --   --             --          r18_test_work
-R19  imber_ecr          global route      -92.7     -19,799   -24.7   0         --   58,967         --          r19_top_crossings
+R19  imber_ecr          global route      -96.7     -19,799   -24.7   0         --   58,967         10,304      r19_top_crossings
 R20  rebuild_partition  sign-off, record  +0.03     0         -2.1    0         0    30,264         4,393       r20_partition_closure
 ===  =================  ================  ========  ========  ======  ========  ===  =============  ==========  =============================
 

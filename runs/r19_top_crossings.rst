@@ -106,29 +106,37 @@ Before its detailed route its tree database was given the grid of commit
 ==========
 
 The stages are compared with R15 in the following table (ps at SS unless
-stated).
+stated, flow estimates).
 
-======================  ===============  ===============
-Figure                  R15              R19a
-======================  ===============  ===============
-placed setup            +33.1            +6.5
-setup after the tree    -110.1           -304.3
-hold after the tree     +9.6 (FF)        +10.0 (FF)
-hold buffers            3,120            3,424
-global route time       21 min           2.5 min
-M7 demand at global     96,801           129,845
-  route
-flop insertion at       352.7 to 793.5   285.1 to 578.1
-  global route
-partition pins at       447.3 to 606.6   168.6 to 418.4 (all macros)
-  global route
-setup at global route   -607.3           -317.8
-hold at global route    -214.7 / -279.5  -31.0 / -31.6
-  (SS / FF)
-======================  ===============  ===============
+==========================  ===============  ===============  ===============
+Figure                      R15              R19a             R19b
+==========================  ===============  ===============  ===============
+RTL                         frozen           frozen           R17
+gate copies                 573              573              1,602
+placed setup                +33.1 (R14)      +6.5             -82.1
+setup after the tree        -110.1           -304.3           -110.6
+hold after the tree (FF)    +9.6             +10.0            +10.0
+hold buffers                3,120            3,424            4,380
+cells after the tree        52,441           52,106           58,967
+global route time           21 min           2.5 min          5.0 min
+M7 demand at global route   96,801           129,845          120,460
+flop insertion at global    352.7 to 793.5   285.1 to 578.1   305.6 to 486.9
+route
+macro and partition pins    447.3 to 606.6   168.6 to 418.4   172.3 to 421.5
+at global route
+setup at global route       -607.3           -317.8           -96.7
+hold at global route        -214.7 / -279.5  -31.0 / -31.6    +3.7 / -24.7
+(SS / FF)
+==========================  ===============  ===============  ===============
 
-Setup after the tree is worse than in R15 because a head-gate copy of the
-ingress drove 15 registers spread over 322 um (half-perimeter) and clocked
-the farthest 160 ps after the mean. Cut by count alone, 316 of the 713 gates
-drove pins spread over more than 30 um. The gate copies are now also cut by
-span (30 um, commit ``41a073b``), which this run did not yet have.
+With M7 open the partition clock pins came 260 ps earlier at global route,
+the flop insertion fell by 200 to 300 ps, and hold at FF moved from -279.5
+to -31.6 ps with no repair at that stage. The head-gate copy of R19a that
+drove 15 registers over 322 um (half-perimeter) clocked its farthest
+register 160 ps after the mean, and cut by count alone 316 of the 713 gates
+drove pins spread over more than 30 um. R19b cuts them by span as well
+(commit ``41a073b``), which tightened the flop insertion to 305.6 to 486.9 ps
+and brought the gate enables of R17 to the tree stage with no miss. Its
+worst setup paths run from the ingress head registers through four long
+wires of about 100 ps each into the coefficient macro addresses; placement
+put the lookup logic between the head registers and the macros.

@@ -3,77 +3,72 @@
 Imber-ECR is the Reed-Solomon erasure-coding rebuild engine of a data-processing
 unit, in ASAP7 at 1.06 GHz. It rebuilds up to four lost fragments of a GF(2^8)
 stripe of up to 12 data and 4 parity fragments. The top level `imber_ecr` takes
-job descriptors over AXI4-Lite, inverts the surviving submatrix by Gauss-Jordan
-elimination into recovery rows held in three 256x32 SRAMs, checks the CRC32C of
-every incoming 4 KB chunk and broadcasts each 512-bit beat to four instances of
-the hardened partition `rebuild_partition`. Each partition scales the beat in 64
-GF(2^8) multiply lanes, accumulates it in sixteen 64x64 two-port SRAMs (two banks
-of eight) and drains the rebuilt chunk with its CRC32C.
+job descriptors over AXI4-Lite, inverts the surviving submatrix into recovery
+rows held in three 256x32 SRAMs, checks the CRC32C of every incoming 4 KB chunk
+and broadcasts each 512-bit beat to four copies of the hardened partition
+`rebuild_partition`. Each partition scales the beat in 64 GF(2^8) multiply
+lanes, accumulates it in sixteen 64x64 two-port SRAMs and drains the rebuilt
+chunk with its CRC32C.
 
-![imber_ecr after detailed routing](doc/images/imber_ecr_routed.png)
+<img src="doc/images/imber_ecr_small.png" alt="imber_ecr after detailed routing" width="480">
 
-The picture shows `imber_ecr` after detailed routing (run R15): the four
-partitions in one column with 12 um channels, the ingress and the three
-coefficient macros in the west strip, the egress in the east strip and the
-control logic in the south strip. Hardly any wire crosses a partition, because global
-routing counts M7 over the partitions as blocked, so every net between the
-strips runs through the channels and round the column. The placed top is in
-`doc/images/imber_ecr_placed.png` (run R14) and the routed partition, with its
-eight accumulator macro columns in mirrored pairs around their pin channels,
-in `doc/images/rebuild_partition_routed.png` (run R20).
+The picture shows the top after detailed routing in run R15: the four
+partitions in one column with 12 um channels, the ingress and the coefficient
+SRAMs in the west strip, the egress in the east strip and control in the south
+strip. It was made by `make readme-image` from `doc/images/imber_ecr_routed.png`.
 
-**Status: not signed off.** Both levels are placed at full size within the
-5% window of the period: the partition at +82.2 ps (R20) and the top at
-+33.1 ps with views of the routed partition (R14). The partition was rebuilt
-with clock gate copies, M5 straps over its macros and a second budget split,
-routed, streamed to GDS and signed off in full (R20). Setup passes at
-+0.03 ps and clock-pin slew at 53.6 ps. The run fails on the slew of
-`scan_en` at the gate copies (0.86 ns on 223 pins), hold at the fast corner
-(-2.1 ps on 3 endpoints) and static drop on VSS (1.04% against its 1.0%
-share). Its other 24 checks pass, DRC and LVS included. The top now has its clock
-tree, detailed routing, extraction and GDS, and its first full sign-off run
-(R15). That run ends in SIGNOFF FAIL with slack, clocks, electrical, IR, DRC,
-routing and levels open: setup -379.1 ps at SS and hold -290.8 ps at FF,
-because the clock trunk and tap wires detour round the partitions instead of
-crossing them on M7, and DRC and routing markers on the trunk's double-width
-rule. Gatesim, equivalence, RTL comparison, LVS, crossings, power, the bench,
-coverage and mutants pass on the top, and the project's scan flush passes
-on all 20 chains of its final netlist. The RTL is frozen at commit `87b5fe0`,
-and changed since then only where the specification's freeze section lists
-a reason (R17: every clock-gate enable of the top from flops).
-Figures below come from the runs named in `runs/index.rst`, made on the
-commits that they name.
+## Status
+
+**Not signed off, and no release has been made.** Neither level passes
+sign-off yet. Every open item stands in `signoff/pending` with its figure.
+
+- The partition was rebuilt and signed off in full in run R20 (flow of commit
+  `5d9e979`): SIGNOFF FAIL with 24 checks passing, DRC, LVS, setup, clock-pin
+  slew and insertion among them. It misses on the slew of `scan_en` at its
+  clock-gate copies (fixed in the flow, not yet routed), hold at FF by 2.1 ps
+  on 3 endpoints, and static drop on VSS (1.04% against 1.0%).
+- The top's last full sign-off run is R15 (commit `f546567`): SIGNOFF FAIL on
+  slack, clocks, electrical, IR, DRC, routing and levels, because global
+  routing counted M7 over the partitions as blocked and every clock and
+  crossing wire detoured round the column. Run R19 found the cause, opened M7
+  and took the top with the gate-enable RTL of R17 through global route with
+  no overflow: setup -96.7 ps at SS, hold -24.7 ps at FF, flop insertion
+  305.6 to 486.9 ps, against -607.3 ps, -279.5 ps and 352.7 to 793.5 ps in
+  R15. Its detailed route is not yet on record.
+- The RTL is frozen at `87b5fe0` and has changed since only where section 14
+  of the specification lists a reason (R17: every clock-gate enable of the top
+  from a register). The bench, coverage and mutants pass on it (R18).
+- `make signoff` has not yet run from a clean checkout, and the ECO stage
+  (`flow/stages/eco.tcl`) is not in the flow, since its detailed route still
+  grows to hundreds of thousands of markers.
 
 ## Targets and measured results
 
-The targets of the specification and the latest measured figures are listed
-in the following table.
+The targets of the specification are listed against the latest measured
+figures in the following table, each with its run and the commit of its
+flow or RTL.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, 10+4 stripe at 64 lanes | 640 cycles | 640 cycles (`FIGURE stripe_cycles 640`, `FIGURE lanes 64`) | R11 |
-| Testbench, twelve runs | BENCH PASS | 12 of 12 pass, 16 of 16 sign-off items; 12 of 12 at 32 lanes | R18 |
-| Coverage from the bench | 90% lines and branches | 99.8% lines, 99.5% branches (top); 100% (partition) | R18 |
-| Mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 19 of 20, partition 28 of 30 and 18 of 20, 7 survivors listed | R18 |
-| Port-to-write latency | at most 7 cycles | 6 cycles, held by two assertions in every bench run | R11 |
-| Partition cells | about 26,000 | 25,512 in the synthesis netlist as sign-off counts them (LANES 64, the upper bound); 30,264 routed | R12, R20 |
-| Top cells | about 41,000 (82,000 locked), from synthesis of the frozen RTL | 41,165 at synthesis of the frozen RTL; 42,859 after the gate-enable change | R11, R17 |
-| Partition utilization | 52% | 52.5% placed, core 199.7 x 75.6 um | R20 |
-| Channels between partitions | at most 12 um | 11.98 um | R04 |
-| Setup WNS at SS, placed | +85 ps | partition +82.2 ps; top +33.1 ps | R20, R14 |
-| Setup WNS at SS, after the tree | +40 ps | partition +45.0 ps; top -110.1 ps after repair | R20, R15 |
-| Setup WNS at SS, routed and extracted | 0 | partition +0.03 ps; top -379.1 ps (sign-off) | R20, R15 |
-| Hold, every corner | 0 | partition -2.1 ps at FF on 3 endpoints; top -290.8 ps at FF (sign-off), +9.6 ps after the tree | R20, R15 |
-| Insertion delay, skew | 595 ps, 100 ps (partition share 250 ps) | partition 237.6 ps and 125 ps spread at SS; flat 998.7 ps and 388.1 ps skew at SS (`check-insertion`), with the partition of R12 | R20, R15 |
-| Clock-pin slew at TT | 60 ps | partition 53.6 ps, no pin over | R20 |
-| SLVT share | at most 35% | partition 3.8%, top 12.4% on the final netlists | R20, R15 |
-| Hold buffers | under 10% of cell area | partition 4.92%, top 2.52% on the final netlists | R20, R15 |
-| Static IR drop | 2.0% top, 1.0% partition | partition 1.04% on VSS, 0.77% on VDD; top 10.56% on VSS | R20, R15 |
-| Estimated against extracted slack | 30 ps, mean 10 ps | partition: 27 of 1,000 endpoints outside, mean -2.9 ps; top: 640 outside, mean +52.4 ps | R20, R15 |
-| DRC, LVS, antenna, routing | clean | partition clean; top LVS and antenna clean, 121 DRC and 32 router markers on the clock's double-width wires | R20, R15 |
-| Sign-off | SIGNOFF PASS | partition SIGNOFF FAIL (electrical, hold, IR on VSS); top SIGNOFF FAIL (slack, clocks, electrical, IR, DRC, routing, levels) | R20, R15 |
-
-Every open item stands in `signoff/pending` with its figure.
+| Throughput, 10+4 stripe at 64 lanes | 640 cycles | 640 cycles | R11, R18 `0147fe0` |
+| Testbench | BENCH PASS | 12 of 12 runs at 64 lanes, 12 of 12 at 32 lanes | R18 `0147fe0` |
+| Coverage from the bench | 90% lines and branches | top 99.8% and 99.5%, partition 100% | R18 `0147fe0` |
+| Mutants | 26 of 30 (top), 14 of 20 (partition draw) | top 28 of 30 and 19 of 20, partition 28 of 30 and 18 of 20 | R18 `0147fe0` |
+| Port-to-write latency | at most 7 cycles | 6 cycles, asserted in every bench run | R18 `0147fe0` |
+| Cells | partition about 26,000, top about 41,000 | partition 25,512 at synthesis, 30,264 routed; top 42,859 at synthesis | R20 `5d9e979`, R17 `808216f` |
+| Outline | partition at most 15,300 um2, top at most 104,700 um2 | 15,286.8 um2 and 104,654.0 um2 | R20, R19 |
+| Setup WNS at SS, placed | +85 ps | partition +82.2 ps; top -82.1 ps (R17 RTL) | R20 `5d9e979`, R19 `41a073b` |
+| Setup WNS at SS, after the tree | +40 ps | partition +45.0 ps; top -110.6 ps | R20, R19 |
+| Setup WNS at SS, routed and extracted | 0 | partition +0.03 ps (sign-off); top -379.1 ps (sign-off, R15) | R20, R15 `f546567` |
+| Hold, every corner | 0 | partition -2.1 ps at FF (sign-off); top -290.8 ps at FF (R15), -24.7 ps at global route (R19) | R20, R15, R19 |
+| Insertion delay | 595 ps to every sink, skew 100 ps, partition 250 ps | partition 237.6 ps, 125 ps spread; top flat 998.7 ps and 388.1 ps skew (R15) | R20, R15 |
+| Clock-pin slew at TT | 60 ps | partition 53.6 ps; top 444.6 ps on 24 pins (R15) | R20, R15 |
+| SLVT share | at most 35% of cells | partition 3.8%, top 12.4% | R20, R15 |
+| Hold buffers | under 10% of cell area | partition 4.92%, top 2.52% | R20, R15 |
+| Static IR drop | partition 1.0%, top 2.0% | partition 1.04% VSS, 0.77% VDD; top 10.56% VSS (R15) | R20, R15 |
+| Estimated against extracted slack | 30 ps on 1,000 endpoints, mean 10 ps | partition 27 outside, mean -2.9 ps; top 640 outside, mean +52.4 ps (R15) | R20, R15 |
+| DRC, LVS, routing | clean | partition clean; top 121 DRC and 32 router markers on the double-width clock rule (R15), rule replaced | R20, R15 |
+| Sign-off | SIGNOFF PASS | partition SIGNOFF FAIL (electrical, slack, IR); top SIGNOFF FAIL (R15) | R20, R15 |
 
 ## Repository
 

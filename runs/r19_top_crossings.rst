@@ -136,7 +136,7 @@ drove 15 registers over 322 um (half-perimeter) clocked its farthest
 register 160 ps after the mean, and cut by count alone 316 of the 713 gates
 drove pins spread over more than 30 um. R19b cuts them by span as well
 (commit ``41a073b``), which tightened the flop insertion to 305.6 to 486.9 ps
-and brought the gate enables of R17 to the tree stage with no miss. Its
-worst setup paths run from the ingress head registers through four long
+and no clock-gate enable of the R17 RTL is among the worst paths of the tree
+stage's report. Its worst setup paths run from the ingress head registers through four long
 wires of about 100 ps each into the coefficient macro addresses; placement
 put the lookup logic between the head registers and the macros.

@@ -109,7 +109,9 @@ run` on each and then the project's own checks. Stages rerun when the content
 of their inputs changes. `NUM_THREADS` (default 6) pins the thread count.
 `make power-sources` copies the bump feed points of the top's floorplan into
 `signoff/imber_ecr.power.toml`, which the top's sign-off configuration
-includes. `make signoff` has not yet run from a clean checkout.
+includes. `make readme-image` makes the README's small picture from the
+routed picture of the top. `make signoff` has not yet run from a clean
+checkout.
 
 The project's own checks cover what the sign-off command does not measure.
 Each prints a verdict line for each target and fails when it cannot run, and

@@ -2723,6 +2723,110 @@ module imber_ecr_tb;
     endtask
 
     // =========================================================================
+    // Bank waits
+    // =========================================================================
+
+    // Two sets of the job fill both banks of every partition that it uses,
+    // with the output held, and the first offered beats of a third set then
+    // wait for a bank. The first waiting beats are marked as race beats, so
+    // that they are modelled only once the command or reset has acted.
+    static task automatic fill_banks(int job, int waiting, int queued, string where);
+      beat_t beat;
+
+      ready_mode = READY_LOW;
+      for (int n = 0; n < 2; n++)
+        stage_set(job, SEQUENTIAL, 0);
+      release_staged();
+      wait_sent(where);
+
+      stage_set(job, SHUFFLED, 0);
+      if (queued > staged.size())
+        queued = staged.size();
+      for (int n = 0; n < queued; n++) begin
+        beat = staged.pop_front();
+        beat.race = n < waiting;
+        beat_queue.push_back(beat);
+      end
+      staged.delete();
+      wait_cycles(60);
+
+      // An accepted first beat, two sets held in every used partition and no
+      // set open is a beat waiting for a bank, whatever holds it inside
+      if (deferred_beats.size() != waiting)
+        fail($sformatf("%s: %0d beats taken behind two full banks, expected %0d", where, deferred_beats.size(), waiting));
+      if (queued > waiting && frag_ready !== 1'b0)
+        fail($sformatf("%s: frag_ready high with a first beat and one more waiting", where));
+      for (int p = 0; p < job_lost_count[job]; p++)
+        if (expected_chunks[p].size() != 2 || head_line[p] != 0)
+          fail($sformatf("bench: %s: partition %0d does not hold two sets", where, p));
+      check_status(where);
+      check_counters(where);
+    endtask
+
+    // The waiting beats meet the job as the command or reset left it
+    static function automatic void model_waiting();
+      while (deferred_beats.size() != 0) begin
+        model_beat(deferred_beats.pop_front());
+        void'(deferred_edges.pop_front());
+      end
+    endfunction
+
+    static task automatic release_waiting(string where);
+      model_waiting();
+      ready_mode = READY_HIGH;
+      wait_quiet(where);
+      checkpoint(where);
+    endtask
+
+    static task automatic test_bank_waits(int job);
+      logic [1:0] response;
+      longint     first_edge;
+      longint     release_edge;
+
+      ready_mode = READY_HIGH;
+      setup_job(job, 3, 2, 16'h0005);
+
+      // claim: granted, and the waiting beat and the one behind it are
+      // dropped as beats of a job in setup
+      fill_banks(job, 2, 2, "claim in a bank wait");
+      start_setup(job, 4, 2, 16'h0030, response);
+      model_waiting();
+      if (response === OKAY)
+        finish_setup(job);
+      release_waiting("claim in a bank wait");
+      check_job_state(job, "claim in a bank wait");
+      stage_set(job, LOCKSTEP, 0);
+      release_staged();
+      wait_quiet("set after a claim in a bank wait");
+      checkpoint("set after a claim in a bank wait");
+
+      // abort: nothing to close, and the whole set follows once a bank is free
+      fill_banks(job, 2, 12 * 64, "abort in a bank wait");
+      send_command(ABORT, job, response);
+      release_waiting("abort in a bank wait");
+      check_job_state(job, "abort in a bank wait");
+
+      // invalidate: granted, the waiting beat is dropped
+      fill_banks(job, 1, 1, "invalidate in a bank wait");
+      send_command(INVALIDATE, job, response);
+      release_waiting("invalidate in a bank wait");
+      check_job_state(job, "invalidate in a bank wait");
+      setup_job(job, 3, 2, 16'h0005);
+
+      // ctrl reset: the waiting beat is dropped as one of an invalid job
+      fill_banks(job, 2, 2, "ctrl reset in a bank wait");
+      apply_ctrl_reset(CTRL_RESET_CYCLES, first_edge, release_edge);
+      release_waiting("ctrl reset in a bank wait");
+      check_job_state(job, "ctrl reset in a bank wait");
+      write_enable(5'h1F);
+      setup_job(job, 3, 2, 16'h0005);
+      stage_set(job, ROUND_ROBIN, 0);
+      release_staged();
+      wait_quiet("set after a ctrl reset in a bank wait");
+      checkpoint("set after a ctrl reset in a bank wait");
+    endtask
+
+    // =========================================================================
     // Test: order errors
     // =========================================================================
 
@@ -2850,6 +2954,9 @@ module imber_ecr_tb;
       wait_quiet("order final");
       checkpoint("order final");
       check_every_job_state("order final");
+
+      // commands and a ctrl reset while a first beat waits for a bank
+      test_bank_waits(14);
     endtask
 
     // =========================================================================

@@ -163,12 +163,12 @@ DR-21  high    Rows are 0.27 um high and no keep-out is    The channel straps en
                placed beside a partition's clock pin, at
                the middle of its south edge, falls in
                that row.
-DR-22  high    Both banks are busy, so the first beat of   The pending beat is classified again at     S 6.1,     setup_race and          open
-               the next set of job J waits in the pending  the edge at which it opens, as a beat at    I 6.3      order_errors with a
-               opener, and the host claims J during the    the head would be (job valid, order rules,             claim, an abort and a
-               wait. Before the change the beat stays at   abort). A claim sees no open set during                ctrl reset during a
-               the head with no set open, the claim is     the wait. The pending register counts as               bank wait, input
-               granted, and the beat is later dropped as   an occupied buffer entry for                           buffer full
+DR-22  high    Both banks are busy, so the first beat of   The pending beat is classified again at     S 6.1,     order_errors, bank      passes
+               the next set of job J waits in the pending  the edge at which it opens, as a beat at    I 6.3      waits (R21): SETUP,
+               opener, and the host claims J during the    the head would be (job valid, order rules,             abort, invalidate,
+               wait. Before the change the beat stays at   abort). A claim sees no open set during                ctrl reset, input
+               the head with no set open, the claim is     the wait. The pending register counts as               buffer full
+               granted, and the beat is later dropped as   an occupied buffer entry for
                a beat of an invalid job. With the change   ``frag_ready``.
                the waiting beat either counts as an open
                set, and the claim is refused with SLVERR,
@@ -203,8 +203,10 @@ input delay of 480 ps; the changed plan called it an output delay by mistake
 first rail of a channel stands at least 1.0 um from a partition, and on the
 floorplan of R19 every rail of the rows over the column has an M2-M3 via,
 against three rails without one when the straps stopped at the halo (DR-21).
-DR-22 and DR-23 stay open until the bench and the clock-pin slew of the
-routed levels cover them.
+The RTL already holds the fix of DR-22. Its bank-wait cases in the
+``order_errors`` run pass, and the outputs of the frozen RTL and of the pending
+opener agree at every core edge in them (R21). DR-23 stays open until the
+clock-pin slew of the routed levels covers it.
 
 The review also worked the following cases through the changes, and they held.
 

@@ -245,6 +245,8 @@ skid register of the rebuilt output, which can be before that line is taken
 while ``rebuilt_ready`` is low. When ``rebuilt_ready`` is high in the cycles
 before the line 63 that frees the last bank needed is taken, the next beat
 offered is taken at the third edge after the edge that takes that line.
+While the first beat of a set waits for a bank, one more beat is taken behind
+it, and ``frag_ready`` then stays low until the waiting beat has left.
 * a coefficient write has waited 16 cycles for its macro (one cycle)
 * a command must close the open set (one cycle)
 
@@ -289,6 +291,11 @@ Order  Condition                                    Outcome
 Counted means that DROPPED_BEATS increases by one. A dropped beat is not
 checked against its CRC. A beat that closes a set early (rows 6 and 7) sets the
 order error status bit, as does row 5.
+
+A first beat that waits for a bank (section 6.1) has not opened its set. A
+SETUP or an invalidate of its job during the wait is therefore accepted, and
+the beat is dropped and counted by row 1, as it is after a ctrl reset. An abort
+during the wait does nothing, and the beat opens its set once a bank is free.
 
 A halted job stays halted until the host restarts it with COMMAND operation 1,
 which the host must only do once the data mover has stopped sending that job and

@@ -32,6 +32,7 @@ R17  imber_ecr          synthesis         +124.0    0         --      --        
 R18  both               bench, mutants    --        --        --      --        --   --             --          r18_test_work
 R19  imber_ecr          global route      -96.7     -19,799   -24.7   0         --   58,967         10,304      r19_top_crossings
 R20  rebuild_partition  sign-off, record  +0.03     0         -2.1    0         0    30,264         4,393       r20_partition_closure
+R21  imber_ecr          bench on RTL      --        --        --      --        --   --             --          r21_pending_opener
 ===  =================  ================  ========  ========  ======  ========  ===  =============  ==========  =============================
 
 (*) from a trial global route of the top after placement, made on a scratch
@@ -49,7 +50,9 @@ every clock-gate enable of the top comes from flops, and its slack is that of
 the synthesized netlist without wires. R19 took the top through global route
 with M7 open over the partitions and was stopped in detailed routing. R20
 rebuilt the partition on the committed flow with gate copies, macro straps
-and a second budget split, and was signed off in full.
+and a second budget split, and was signed off in full. R21 tested commands and
+a ctrl reset while a first beat waits for a bank (DR-22), and the outputs of
+the frozen and the current RTL agreed at every edge.
 
 2. Known weaknesses of the checks
 =================================
@@ -71,6 +74,10 @@ not yet answered.
 - No run lets a first beat reach the head while only partitions that its set
   does not use lack a credit, so a head credit check over all four
   partitions passes every run (R18).
+- The bank-wait cases of ``order_errors`` see the wait only at the ports.
+  That the pending opener holds the beat at the claim, abort, invalidate and
+  ctrl reset was read from a probe outside the repository (R21), and no run
+  places one of them at the edge of a returning credit or of a bubble.
 - The gap between two chunks of one partition at the rebuilt port is bounded
   by no rule of the interface, so the partition's survivor that makes the
   staging register wait for the skid register, which delays the next chunk by

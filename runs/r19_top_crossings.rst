@@ -140,3 +140,23 @@ and no clock-gate enable of the R17 RTL is among the worst paths of the tree
 stage's report. Its worst setup paths run from the ingress head registers through four long
 wires of about 100 ps each into the coefficient macro addresses; placement
 put the lookup logic between the head registers and the macros.
+
+7. Detailed route of the second trial
+=====================================
+
+R19b was routed at 10 threads in 59 minutes. The markers fell from 15,353
+after the first pass to 2 by the 33rd iteration, and those two stayed to the
+end, so the stage saved its database and stopped on them::
+
+    [INFO DRT-0198] Complete detail routing.
+    Total wire length = 979708 um.
+    Total number of vias = 715657.
+    violation type: Metal Spacing
+        srcs: inst:u_coefficient_store.u_ram2.u_macro net:u_coefficient_store.u_ram1.read_data\[0\]
+        bbox = (25.3800, 190.3680) - (25.4040, 190.4160) on Layer M4
+
+Both are the M4 spacing markers of R15. The three coefficient macros are
+stacked with no gap, and the M4 pin ``read_data[0]`` of one macro lies at its
+edge next to the obstruction of the macro above. No marker stands at the
+partitions' pins, and none on the clock wires.
+

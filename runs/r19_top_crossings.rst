@@ -160,3 +160,39 @@ stacked with no gap, and the M4 pin ``read_data[0]`` of one macro lies at its
 edge next to the obstruction of the macro above. No marker stands at the
 partitions' pins, and none on the clock wires.
 
+8. Extracted timing of the second trial
+=======================================
+
+The final stage extracted R19b with OpenRCX at three corners and streamed it
+with the partition GDS of R12 (the views that the run was balanced to). Its
+figures are compared with R15 in the following table (flow extraction).
+
+==============================  ===============  ===============
+Figure                          R15              R19b
+==============================  ===============  ===============
+setup SS / TT / FF              -385.4 / -- /    -123.8 / -20.3 /
+                                --               +23.8
+hold SS / TT / FF               -- / -- /        -0.4 / -4.8 /
+                                -290.8           -15.4
+flop insertion SS               356 to 842       279.2 to 442.5
+macro and partition pins SS     511 to 721       149.1 to 394.1
+wire                            955,895 um       979,708 um
+router markers                  32               2
+hold buffers                    3,120 (227 um2)  4,380 (319 um2)
+==============================  ===============  ===============
+
+The worst setup paths now end on the egress output register. R17 moved
+``rebuilt_ready`` from the output gate's enable into the register's data, so
+the registered grant ``out_ready[k]`` of a partition now selects every one of
+561 bits along the east strip, through about 400 ps of wire and buffers::
+
+     88.3   481.4 ^ out_ready[3]_reg/QN (SDFHx1_ASAP7_75t_L)
+    166.9   831.4 v place12842/Y (BUFx5_ASAP7_75t_SL)
+    155.4   986.8 v place12841/Y (BUFx5_ASAP7_75t_SL)
+     78.2  1359.9 v _40218_/Y (AO222x2_ASAP7_75t_SL)
+   -123.8   slack (VIOLATED)   rebuilt_data[458]_reg, SS
+
+The coefficient macro addresses follow at -100.1 ps. Hold misses by 15.4 ps
+at FF on shift paths of the ingress decode copies and on one partition input.
+The sign-off run of this database is listed in section 9.
+

@@ -30,7 +30,7 @@ R15  imber_ecr          final and GDS     -385.4    -91,289   -290.8  0         
 R16  rebuild_partition  views (trial)     +8.4      0         -74.7   0         0    --             4,567       r16_partition_trial
 R17  imber_ecr          synthesis         +124.0    0         --      --        --   42,859         7,660       r17_gate_enable
 R18  both               bench, mutants    --        --        --      --        --   --             --          r18_test_work
-R19  imber_ecr          global route      -96.7     -19,799   -24.7   0         --   58,967         10,304      r19_top_crossings
+R19  imber_ecr          sign-off (part)   -123.8    -18,920   -17.8   0         0    58,967         10,304      r19_top_crossings
 R20  rebuild_partition  sign-off, record  +0.03     0         -2.1    0         0    30,264         4,393       r20_partition_closure
 R21  imber_ecr          bench on RTL      --        --        --      --        --   --             --          r21_pending_opener
 ===  =================  ================  ========  ========  ======  ========  ===  =============  ==========  =============================
@@ -47,8 +47,9 @@ its GDS and has had its first full sign-off run (R15). Its table figures are
 the flow's own after extraction. R16 was a trial of partition fixes on a scratch copy,
 and none of them is committed. R17 changed the RTL after the freeze so that
 every clock-gate enable of the top comes from flops, and its slack is that of
-the synthesized netlist without wires. R19 took the top through global route
-with M7 open over the partitions and was stopped in detailed routing. R20
+the synthesized netlist without wires. R19 opened M7 over the partitions and
+took the top with the R17 RTL to GDS and through sign-off of its physical and
+timing checks, on a trial database. R20
 rebuilt the partition on the committed flow with gate copies, macro straps
 and a second budget split, and was signed off in full. R21 tested commands and
 a ctrl reset while a first beat waits for a bank (DR-22), and the outputs of

@@ -194,5 +194,54 @@ the registered grant ``out_ready[k]`` of a partition now selects every one of
 
 The coefficient macro addresses follow at -100.1 ps. Hold misses by 15.4 ps
 at FF on shift paths of the ingress decode copies and on one partition input.
-The sign-off run of this database is listed in section 9.
+The sign-off run of this database is given in section 9.
+
+9. Sign-off of the second trial
+===============================
+
+``signoff run signoff/imber_ecr.toml -j 12 --only placement,macros,grid,
+routing,antenna,power,ir,drc,lvs,parasitics,slack,clocks,electrical`` ran on
+the final database and GDS of R19b (28 minutes, with the pending list of
+R15)::
+
+    PASS  placement    4 of 4 items passed, 69 s
+    PASS  grid         7 of 7 items passed, 156 s
+    PASS  parasitics   3 of 3 items passed, 317 s
+    OPEN  electrical   7 of 13 items passed, 317 s
+    OPEN  slack        29 of 36 items passed, 320 s
+    PASS  macros       11 of 11 items passed, 327 s
+    PASS  power        4 of 4 items passed, 562 s
+    PASS  lvs          7 of 7 items passed, 602 s
+    FAIL  ir           2 of 3 items passed, 958 s
+    OPEN  clocks       11 of 16 items passed, 1100 s
+    OPEN  routing      4 of 5 items passed, 1252 s
+    FAIL  drc          3 of 4 items passed, 1672 s
+
+IR drop and DRC failed only on their pending rows, which had nothing left to
+hold: the drop is 1.47% on VDD and 1.54% on VSS against the 2.0% share
+(10.8 mV at a tree buffer in the west strip), and the deck's 258 rules found
+no marker. The items that stay open are compared with R15 in the following
+table.
+
+=========================  ==========================  ==========================
+Item                       R15                         R19b
+=========================  ==========================  ==========================
+setup at SS                -379.1 ps, 674 endpoints    -123.8 ps, 550 endpoints
+hold at FF                 -290.8 ps, 3,009 endpoints  -17.8 ps, 78 endpoints
+pulse width                -52.3 ps on 11 pins         passes
+port skew, core_clk, SS    136.0 ps against 47.2       51.8 ps on 36 registers
+clock-pin slew at TT       444.6 ps on 24 pins         110.1 ps on 18 pins
+signal slew at SS          1.66 ns on 1,085 pins       0.557 ns on 480 pins
+capacitance                52.3 fF on 5 outputs        passes
+static drop VSS            10.56%                      1.54%
+DRC markers                121                         0
+router markers             32                          2
+=========================  ==========================  ==========================
+
+The slew misses are the broadcast input registers ``in_data`` and their
+buffers. The checks that the run left out (the bench, coverage, mutants,
+equivalence, gate-level simulation, structure, crossings, levels and the
+rest) were not run on R19b. R19b is a trial: its tree database was given the
+committed grid in place, so its figures stand until the committed flow
+rebuilds the top from a clean checkout.
 

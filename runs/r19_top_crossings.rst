@@ -100,7 +100,9 @@ The second trial (R19b) took the RTL of the gate-enable change (run record
 copies also cut by span (30 um half-perimeter, 1,602 copies against 573).
 Before its detailed route its tree database was given the grid of commit
 ``8f08eb4`` in place (the grid commands of the floorplan, run again after
-``pdngen -ripup``), and global route was run again with the pin-side margin.
+``pdngen -ripup``), and global route, detailed route and the final stage ran
+on the flow of commit ``f9f7a73`` with the RTL of ``808216f``, at 10 and 12
+threads.
 
 6. Results
 ==========

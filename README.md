@@ -12,10 +12,11 @@ chunk with its CRC32C.
 
 <img src="doc/images/imber_ecr_small.png" alt="imber_ecr after detailed routing" width="480">
 
-The picture shows the top after detailed routing in run R15: the four
+The picture shows the top after detailed routing in run R19b: the four
 partitions in one column with 12 um channels, the ingress and the coefficient
 SRAMs in the west strip, the egress in the east strip and control in the south
-strip. It was made by `make readme-image` from `doc/images/imber_ecr_routed.png`.
+strip, with the clock trunk and the crossing nets on M7 over the partitions.
+It was made by `make readme-image` from `doc/images/imber_ecr_routed.png`.
 
 ## Status
 
@@ -27,18 +28,20 @@ sign-off yet. Every open item stands in `signoff/pending` with its figure.
   slew and insertion among them. It misses on the slew of `scan_en` at its
   clock-gate copies (fixed in the flow, not yet routed), hold at FF by 2.1 ps
   on 3 endpoints, and static drop on VSS (1.04% against 1.0%).
-- The top's last full sign-off run is R15 (commit `f546567`): SIGNOFF FAIL on
-  slack, clocks, electrical, IR, DRC, routing and levels, because global
-  routing counted M7 over the partitions as blocked and every clock and
-  crossing wire detoured round the column. Run R19 found the cause, opened M7
-  and took the top with the gate-enable RTL of R17 through global route with
-  no overflow: setup -96.7 ps at SS, hold -24.7 ps at FF, flop insertion
-  305.6 to 486.9 ps, against -607.3 ps, -279.5 ps and 352.7 to 793.5 ps in
-  R15. Its detailed route is not yet on record.
+- The top's last full sign-off run is R15. Its misses came from global
+  routing, which counted M7 over the partitions as blocked, so that every
+  clock and crossing wire detoured round the column. Run R19 found the cause,
+  opened M7 and took the top with the RTL of R17 to GDS on a trial database
+  (R19b). Its sign-off of the physical and timing checks passes DRC, LVS, IR
+  drop (1.54%), power, grid and placement, and leaves setup -123.8 ps at SS,
+  hold -17.8 ps at FF, port skew 51.8 ps against 47.2, clock-pin slew
+  110.1 ps on 18 pins, signal slew on 480 pins and 2 router markers open.
+  Measured flat with the partition of R12, `core_clk` reaches every sink
+  within 459.1 ps against 595, with 130.8 ps of skew against 100.
 - The RTL is frozen at `87b5fe0` and has changed since only where section 14
   of the specification lists a reason (R17: every clock-gate enable of the top
-  from a register). The bench, coverage and mutants pass on it (R18).
-- `make signoff` has not yet run from a clean checkout, and the ECO stage
+  from a register). The bench, coverage and mutants pass on it (R18, R21).
+- `make signoff` has not yet run from a clean checkout. The ECO stage
   (`flow/stages/eco.tcl`) is not in the flow, since its detailed route still
   grows to hundreds of thousands of markers.
 
@@ -57,18 +60,18 @@ flow or RTL.
 | Port-to-write latency | at most 7 cycles | 6 cycles, asserted in every bench run | R18 `0147fe0` |
 | Cells | partition about 26,000, top about 41,000 | partition 25,512 at synthesis, 30,264 routed; top 42,859 at synthesis | R20 `5d9e979`, R17 `808216f` |
 | Outline | partition at most 15,300 um2, top at most 104,700 um2 | 15,286.8 um2 and 104,654.0 um2 | R20, R19 |
-| Setup WNS at SS, placed | +85 ps | partition +82.2 ps; top -82.1 ps (R17 RTL) | R20 `5d9e979`, R19 `41a073b` |
+| Setup WNS at SS, placed | +85 ps | partition +82.2 ps; top -82.1 ps (R17 RTL) | R20 `5d9e979`, R19 `f9f7a73` |
 | Setup WNS at SS, after the tree | +40 ps | partition +45.0 ps; top -110.6 ps | R20, R19 |
-| Setup WNS at SS, routed and extracted | 0 | partition +0.03 ps (sign-off); top -379.1 ps (sign-off, R15) | R20, R15 `f546567` |
-| Hold, every corner | 0 | partition -2.1 ps at FF (sign-off); top -290.8 ps at FF (R15), -24.7 ps at global route (R19) | R20, R15, R19 |
-| Insertion delay | 595 ps to every sink, skew 100 ps, partition 250 ps | partition 237.6 ps, 125 ps spread; top flat 998.7 ps and 388.1 ps skew (R15) | R20, R15 |
-| Clock-pin slew at TT | 60 ps | partition 53.6 ps; top 444.6 ps on 24 pins (R15) | R20, R15 |
-| SLVT share | at most 35% of cells | partition 3.8%, top 12.4% | R20, R15 |
-| Hold buffers | under 10% of cell area | partition 4.92%, top 2.52% | R20, R15 |
-| Static IR drop | partition 1.0%, top 2.0% | partition 1.04% VSS, 0.77% VDD; top 10.56% VSS (R15) | R20, R15 |
+| Setup WNS at SS, routed and extracted | 0 | partition +0.03 ps; top -123.8 ps (sign-off of R19b) | R20 `5d9e979`, R19 `f9f7a73` |
+| Hold, every corner | 0 | partition -2.1 ps at FF; top -17.8 ps at FF (sign-off of R19b) | R20, R19 |
+| Insertion delay | 595 ps to every sink, skew 100 ps, partition 250 ps | partition 237.6 ps, 125 ps spread; top flat 459.1 ps with 130.8 ps of skew (`check-insertion`, partition of R12) | R20, R19 |
+| Clock-pin slew at TT | 60 ps | partition 53.6 ps; top 110.1 ps on 18 pins | R20, R19 |
+| SLVT share | at most 35% of cells | partition 3.8%, top 16.8% | R20, R19 |
+| Hold buffers | under 10% of cell area | partition 4.92%, top 3.1% (319 um2) | R20, R19 |
+| Static IR drop | partition 1.0%, top 2.0%, sum 3% | partition 1.04% VSS, 0.77% VDD; top 1.54% VSS, 1.47% VDD | R20, R19 |
 | Estimated against extracted slack | 30 ps on 1,000 endpoints, mean 10 ps | partition 27 outside, mean -2.9 ps; top 640 outside, mean +52.4 ps (R15) | R20, R15 |
-| DRC, LVS, routing | clean | partition clean; top 121 DRC and 32 router markers on the double-width clock rule (R15), rule replaced | R20, R15 |
-| Sign-off | SIGNOFF PASS | partition SIGNOFF FAIL (electrical, slack, IR); top SIGNOFF FAIL (R15) | R20, R15 |
+| DRC, LVS, routing | clean | partition clean; top DRC and LVS clean, 2 router markers at the abutting coefficient macros | R20, R19 |
+| Sign-off | SIGNOFF PASS | partition SIGNOFF FAIL (electrical, slack, IR); top SIGNOFF FAIL (R15 full; R19b physical and timing checks) | R20, R15, R19 |
 
 ## Repository
 

@@ -60,7 +60,7 @@ flow or RTL.
 | Port-to-write latency | at most 7 cycles | 6 cycles, asserted in every bench run | R18 `0147fe0` |
 | Cells | partition about 26,000, top about 41,000 | partition 25,512 at synthesis, 30,264 routed; top 42,859 at synthesis | R20 `5d9e979`, R17 `808216f` |
 | Outline | partition at most 15,300 um2, top at most 104,700 um2 | 15,286.8 um2 and 104,654.0 um2 | R20, R19 |
-| Setup WNS at SS, placed | +85 ps | partition +82.2 ps; top -82.1 ps (R17 RTL) | R20 `5d9e979`, R19 `f9f7a73` |
+| Setup WNS at SS, placed | +85 ps | partition +82.2 ps; top -82.1 ps (R17 RTL) | R20 `5d9e979`, R19 `c4da151` |
 | Setup WNS at SS, after the tree | +40 ps | partition +45.0 ps; top -110.6 ps | R20, R19 |
 | Setup WNS at SS, routed and extracted | 0 | partition +0.03 ps; top -123.8 ps (sign-off of R19b) | R20 `5d9e979`, R19 `f9f7a73` |
 | Hold, every corner | 0 | partition -2.1 ps at FF; top -17.8 ps at FF (sign-off of R19b) | R20, R19 |

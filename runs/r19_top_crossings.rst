@@ -96,8 +96,8 @@ climbs. The route of R19a was stopped before its database was written.
 ===============
 
 The second trial (R19b) took the RTL of the gate-enable change (run record
-``r17_gate_enable``) from synthesis to global route at 3 threads, with gate
-copies also cut by span (30 um half-perimeter, 1,602 copies against 573).
+``r17_gate_enable``) from synthesis to global route at 3 threads on the flow
+of commit ``c4da151``, with gate copies also cut by span (30 um half-perimeter, 1,602 copies against 573).
 Before its detailed route its tree database was given the grid of commit
 ``8f08eb4`` in place (the grid commands of the floorplan, run again after
 ``pdngen -ripup``), and global route, detailed route and the final stage ran

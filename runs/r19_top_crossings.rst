@@ -247,3 +247,22 @@ rest) were not run on R19b. R19b is a trial: its tree database was given the
 committed grid in place, so its figures stand until the committed flow
 rebuilds the top from a clean checkout.
 
+10. Flat checks of the second trial
+===================================
+
+The project's flat checks ran on the final netlist and SPEFs of R19b with the
+netlist and SPEFs of the R12 partition, whose views the run was balanced to::
+
+    PASS  insertion_delay flat core_clk slow       459.1 ps at u_partition1/gen_slice[7].u_slice.scaled_beat[53]_reg/CLK (limit 595 ps)
+    FAIL  clock_skew core_clk slow                 130.8 ps between u_partition1/gen_slice[7].u_slice.scaled_beat[53]_reg/CLK and u_partition2/gen_slice[0].u_slice.u_bank1.u_macro/rclk (limit 100 ps)
+    PASS  insertion_delay top core_clk slow        185.0 ps at u_partition1/core_clk (limit 300 ps)
+    FAIL  insertion_delay partition core_clk slow  302.2 ps at gen_slice[7].u_slice.scaled_beat[53]_reg/CLK (limit 250 ps)
+    FAIL  flat_timing setup func slow              WNS -123.8 ps, TNS -20491.4 ps (limit WNS +0.0 ps)
+    FAIL  flat_timing hold func fast               WNS -20.0 ps, TNS -499.8 ps (limit WNS +0.0 ps)
+    FAIL  flat_timing hold shift fast              WNS -12.8 ps, TNS -51.5 ps (limit WNS +0.0 ps)
+
+Against R15 (998.7 ps, 388.1 ps of skew and 720.7 ps to the partition pins),
+every figure of the top's own tree is now within its share. The skew and the
+partition share fail on the R12 partition, which R20 has replaced (237.6 ps
+alone). The top has not yet been built on the views of R20.
+

@@ -262,7 +262,11 @@ netlist and SPEFs of the R12 partition, whose views the run was balanced to::
     FAIL  flat_timing hold shift fast              WNS -12.8 ps, TNS -51.5 ps (limit WNS +0.0 ps)
 
 Against R15 (998.7 ps, 388.1 ps of skew and 720.7 ps to the partition pins),
-every figure of the top's own tree is now within its share. The skew and the
+every figure of the top's own tree is now within its share. The correlation
+check compared the global-routed database with the flow's extraction at SS:
+89 of 1,000 endpoints lie outside 30 ps (largest -54.3 ps) and the mean
+offset is +7.8 ps, against 640 and +52.4 ps in R15. The SLVT share is 16.8%
+and hold buffers take 3.1% of cell area. The skew and the
 partition share fail on the R12 partition, which R20 has replaced (237.6 ps
 alone). The top has not yet been built on the views of R20.
 

@@ -69,7 +69,7 @@ flow or RTL.
 | SLVT share | at most 35% of cells | partition 3.8%, top 16.8% | R20, R19 |
 | Hold buffers | under 10% of cell area | partition 4.92%, top 3.1% (319 um2) | R20, R19 |
 | Static IR drop | partition 1.0%, top 2.0%, sum 3% | partition 1.04% VSS, 0.77% VDD; top 1.54% VSS, 1.47% VDD | R20, R19 |
-| Estimated against extracted slack | 30 ps on 1,000 endpoints, mean 10 ps | partition 27 outside, mean -2.9 ps; top 640 outside, mean +52.4 ps (R15) | R20, R15 |
+| Estimated against extracted slack | 30 ps on 1,000 endpoints, mean 10 ps | partition 27 outside, mean -2.9 ps; top 89 outside, mean +7.8 ps | R20, R19 |
 | DRC, LVS, routing | clean | partition clean; top DRC and LVS clean, 2 router markers at the abutting coefficient macros | R20, R19 |
 | Sign-off | SIGNOFF PASS | partition SIGNOFF FAIL (electrical, slack, IR); top SIGNOFF FAIL (R15 full; R19b physical and timing checks) | R20, R15, R19 |
 

@@ -143,6 +143,9 @@ check-margins-bad:
 	! $(PYTHON_EXE) scripts/stage_margins.py tests/cases/stage_margins --stage 3_place=85 \
 	  > $(CHECK_DIR)/bad/stage_margins.log 2>&1
 	grep -q "^FAIL  stage_margins 3_place .*setup WNS +61.0 ps" $(CHECK_DIR)/bad/stage_margins.log
+	! $(PYTHON_EXE) scripts/stage_margins.py tests/cases/stage_margins --stage 6_final=0 \
+	  > $(CHECK_DIR)/bad/stage_margins_parasitics.log 2>&1
+	grep -q "^FAIL  stage_margins 6_final .*names no extracted parasitics" $(CHECK_DIR)/bad/stage_margins_parasitics.log
 
 # ------------------------------------------------------------------------------
 # Layer R and C fitted to extraction

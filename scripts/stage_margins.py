@@ -58,15 +58,15 @@ def main():
             continue
 
         # The routed stage counts only when timed with extracted parasitics
-        source = fields.get("parasitics")
+        source = fields.get("parasitics", "")
         note = ""
         if stage.startswith("6_") or stage.startswith("5_"):
-            if source is None:
-                note = ", parasitics not stated in the report"
-            elif source not in ("extracted", "spef"):
-                print(f"FAIL  {label:<22} could not run: {path.name} is timed with {source} parasitics")
+            if not source.startswith("OpenRCX"):
+                print(f"FAIL  {label:<22} could not run: {path.name} names no extracted "
+                      f"parasitics ({source or 'none'})")
                 failed += 1
                 continue
+            note = f", {source}"
         ok = wns >= margin
         failed += not ok
         verdict = "PASS" if ok else "FAIL"

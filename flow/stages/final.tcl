@@ -39,6 +39,7 @@ report_corners $block 6_final
 report_clock_figures $block 6_final
 lassign [hold_buffer_figures] hold_count hold_area
 append_summary $block 6_final [list \
+  parasitics           "OpenRCX, 6_final.<corner>.spef" \
   hold_buffers         $hold_count \
   hold_buffer_area_um2 [format %.1f $hold_area]]
 

@@ -139,3 +139,106 @@ proc route_violations {report} {
   close $channel
   return $count
 }
+
+# Spacing markers that only the clock nets' non-default rule makes. The tree's
+# root nets carry a rule of double spacing at the default width, which the
+# router checks like a deck rule, while the deck asks only the layer's own
+# minimum spacing. A marker counts here only if it is a metal spacing marker,
+# one of its nets has a non-default rule, and both sides of its box reach the
+# layer's minimum spacing, so that the gap between the shapes meets the deck
+# whatever the box's orientation. Every other marker stays a violation, and
+# sign-off's DRC reads the deck itself on the GDS.
+proc ndr_spacing_markers {report} {
+  if {![file readable $report]} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set tech  [[ord::get_db] getTech]
+  set dbu   [$block getDbUnitsPerMicron]
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set count 0
+  set pattern {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
+  foreach {match type sources x1 y1 x2 y2 layer_name} [regexp -all -inline $pattern $text] {
+    if {[string trim $type] ne "Metal Spacing"} {
+      continue
+    }
+    set ndr 0
+    foreach source $sources {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        set net [$block findNet [string map {\\ {}} $name]]
+        if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+          set ndr 1
+        }
+      }
+    }
+    set layer [$tech findLayer $layer_name]
+    if {!$ndr || $layer eq "NULL"} {
+      continue
+    }
+    set spacing [expr {double([$layer getSpacing]) / $dbu}]
+    set width   [expr {$x2 - $x1}]
+    set height  [expr {$y2 - $y1}]
+    if {$width + 1e-6 >= $spacing && $height + 1e-6 >= $spacing} {
+      incr count
+      puts "FLOW non-default-rule marker on $layer_name at ($x1, $y1): $sources, [format %.3f $width] x [format %.3f $height] um against [format %.3f $spacing]"
+    }
+  }
+  return $count
+}
+
+# Signal nets at the markers that are not the non-default rule's: the marker's
+# own nets and those of every standard cell within 0.6 um across and 0.3 um
+# along the rows of its box. Nets with a non-default rule keep their wires.
+proc nets_at_markers {report} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set nets [dict create]
+  set pattern {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
+  foreach {match type sources x1 y1 x2 y2 layer_name} [regexp -all -inline $pattern $text] {
+    set marker_nets {}
+    set ndr 0
+    foreach source $sources {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        set net [$block findNet [string map {\\ {}} $name]]
+        if {$net eq "NULL"} {
+          continue
+        }
+        if {[$net getNonDefaultRule] ne "NULL"} {
+          set ndr 1
+        }
+        lappend marker_nets $net
+      }
+    }
+    if {$ndr && [string trim $type] eq "Metal Spacing"} {
+      continue
+    }
+    set left   [expr {round(($x1 - 0.6) * $dbu)}]
+    set right  [expr {round(($x2 + 0.6) * $dbu)}]
+    set bottom [expr {round(($y1 - 0.3) * $dbu)}]
+    set top    [expr {round(($y2 + 0.3) * $dbu)}]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[[$inst getMaster] isBlock] || [$box xMin] >= $right || [$box xMax] <= $left ||
+          [$box yMin] >= $top || [$box yMax] <= $bottom} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        lappend marker_nets [$iterm getNet]
+      }
+    }
+    foreach net $marker_nets {
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getNonDefaultRule] eq "NULL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  if {![dict size $nets]} {
+    flow_fail "no net found at the markers of $report"
+  }
+  return [dict values $nets]
+}

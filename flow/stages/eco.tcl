@@ -37,6 +37,13 @@ if {![file readable $route_spef] || [file mtime $route_spef] < [file mtime $dir/
   flow_fail "$route_spef is missing or older than 5_route.odb (run with ECO_STEP=extract first)"
 }
 file delete $reports/5_eco_pre_repair_summary.rpt $reports/5_eco_summary.rpt
+# The resizer builds the trees of the nets that it rebuffers from the source
+# of its last estimate. Without one in this session it took the global
+# route's guides, which the top's routed database does not hold for every
+# pin (RSZ-0074 on net _06694_, R26 trial). The placement estimate makes it
+# use Steiner trees for changed nets; the SPEF read after it times every
+# other net.
+estimate_parasitics -placement
 set spefs [dict create]
 foreach corner $corners {
   read_spef -corner $corner $route_spef
@@ -69,6 +76,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 # The repair keeps 5 ps of setup and hold, since sign-off extracts again and
 # read 7.7 ps better setup than the flow on the reset path of R12.
 set eco_margin_ps 5
+# Slew and capacitance first, on the extracted wires, with scan_en freed from
+# its case analysis so that its tree is repaired too: global-route
+# parasitics left scan_en at 0.338 ns on 13 gate-copy pins of the partition
+# (R27) and 70 pins of the top over the limit (R26).
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_setup $eco_margin_ps
 repair_hold $eco_margin_ps
 repair_shift_hold $block $eco_margin_ps
@@ -143,40 +157,67 @@ global_connect
 # net kept its wires (R27 trial: scan_en at u_drain.incoming[227]_reg/SE).
 # Such a net loses its wires too and the route starts again, at most three
 # times.
-file delete -force $reports/5_eco_drc.rpt
-set attempt 0
-while {[dict size $touched]} {
-  set route_log $reports/5_eco_route_$attempt.log
-  set route_command [list detailed_route \
-    -output_drc           $reports/5_eco_drc.rpt \
-    -drc_report_iter_step 1 \
-    -verbose 1]
-  if {![catch {tee -file $route_log $route_command} error]} {
-    break
-  }
-  set channel [open $route_log]
-  set stuck_pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
-  close $channel
-  if {![llength $stuck_pins] || [incr attempt] > 3} {
-    flow_fail "detailed route of the ECO stopped: $error"
-  }
-  foreach {match pin} $stuck_pins {
-    set inst [[ord::get_db_block] findInst [file dirname $pin]]
-    set net  [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm [file tail $pin]] getNet]}]
-    if {$net eq "NULL"} {
-      flow_fail "no net on $pin, which the router found without access point"
+proc route_eco_nets {reports round} {
+  set attempt 0
+  while 1 {
+    set route_log $reports/5_eco_route_${round}_$attempt.log
+    set route_command [list detailed_route \
+      -output_drc           $reports/5_eco_drc.rpt \
+      -drc_report_iter_step 1 \
+      -verbose 1]
+    if {![catch {tee -file $route_log $route_command} error]} {
+      return
     }
+    set channel [open $route_log]
+    set stuck_pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    if {![llength $stuck_pins] || [incr attempt] > 3} {
+      flow_fail "detailed route of the ECO stopped: $error"
+    }
+    foreach {match pin} $stuck_pins {
+      set inst [[ord::get_db_block] findInst [file dirname $pin]]
+      set net  [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm [file tail $pin]] getNet]}]
+      if {$net eq "NULL"} {
+        flow_fail "no net on $pin, which the router found without access point"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "FLOW [$net getName] loses its wires for its pin $pin without access point"
+    }
+  }
+}
+
+file delete -force $reports/5_eco_drc.rpt
+route_eco_nets $reports 0
+
+# Markers that the route cannot mend sit where a new cell crowds the pins of
+# its neighbours (R30 trial: a hold buffer under a scan flop, whose SE and SI
+# wires the router shorted, 12 markers left after 60 passes). The signal nets
+# of every standard cell at such a marker lose their wires, and the route
+# runs again, at most twice. The first such round took the partition of R30
+# to 0 markers in 89 nets.
+set round 0
+while {[route_violations $reports/5_eco_drc.rpt] > [ndr_spacing_markers $reports/5_eco_drc.rpt] && $round < 2} {
+  incr round
+  set marker_nets [nets_at_markers $reports/5_eco_drc.rpt]
+  global_route -start_incremental
+  foreach net $marker_nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    dict set touched [$net getName] $net
-    puts "FLOW [$net getName] loses its wires for its pin $pin without access point"
   }
+  global_route -end_incremental
+  apply_layer_limits $block
+  puts "FLOW marker round $round: [llength $marker_nets] nets lose their wires"
+  route_eco_nets $reports $round
 }
 global_connect
 save_stage $block 5_eco
 
-set violations   [route_violations $reports/5_eco_drc.rpt]
+set markers      [route_violations $reports/5_eco_drc.rpt]
+set ndr_markers  [ndr_spacing_markers $reports/5_eco_drc.rpt]
+set violations   [expr {$markers - $ndr_markers}]
 set antenna_nets [check_antennas -report_file $reports/5_eco_antenna.rpt]
 check_supplies
 check_macros
@@ -202,6 +243,7 @@ append_summary $block 5_eco [list \
   eco_cells            $changed_cells \
   eco_nets             [dict size $touched] \
   route_violations     $violations \
+  ndr_spacing_markers  $ndr_markers \
   antenna_nets         $antenna_nets \
   hold_buffers         $hold_count \
   hold_buffer_area_um2 [format %.1f $hold_area]]

@@ -11,6 +11,86 @@ load_stage $block 3_gpl
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# Repeaters of the partitions' scan outputs
+# ------------------------------------------------------------------------------
+
+# A scan output leaves its partition on the south edge and crosses the
+# partitions below on M7. Global placement cannot put its repeaters over a
+# partition and pushed those of u_partition0 into the east strip, 480 um of
+# wire against 372 um straight (R26). Each chain is spread evenly along the
+# straight route, down from the pin and along the south strip to the port
+# buffer, and a repeater that falls over a partition moves into the nearest
+# channel.
+set block_db   [ord::get_db_block]
+set dbu        [$block_db getDbUnitsPerMicron]
+set hard       [hard_blocks $block]
+set partitions {}
+foreach inst [$block_db getInsts] {
+  if {[[$inst getMaster] getName] in $hard} {
+    lappend partitions $inst
+  }
+}
+set moved_repeaters 0
+foreach partition $partitions {
+  foreach iterm [$partition getITerms] {
+    if {![$iterm isOutputSignal] || ![string match scan_out* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set chain {}
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+      set loads [net_loads $net]
+      if {[llength $loads] != 1} {
+        break
+      }
+      set next [[lindex $loads 0] getInst]
+      if {![string match BUF* [[$next getMaster] getName]]} {
+        break
+      }
+      lappend chain $next
+      set net [[$next findITerm Y] getNet]
+    }
+    if {[llength $chain] < 2} {
+      continue
+    }
+
+    # The last buffer drives the port and stays where it is
+    set anchor [lindex $chain end]
+    set chain  [lrange $chain 0 end-1]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    lassign [$anchor getLocation] end_x end_y
+    set drop  [expr {$pin_y - $end_y}]
+    set total [expr {$drop + abs($end_x - $pin_x)}]
+    set step  [expr {$total / ([llength $chain] + 1)}]
+    set index 0
+    foreach repeater $chain {
+      incr index
+      set along [expr {$index * $step}]
+      if {$along <= $drop} {
+        set x $pin_x
+        set y [expr {$pin_y - $along}]
+        foreach other $partitions {
+          set box [$other getBBox]
+          if {$y > [$box yMin] && $y < [$box yMax] && $x > [$box xMin] && $x < [$box xMax]} {
+            set y [expr {$y - [$box yMin] < [$box yMax] - $y ?
+              [$box yMin] - round($floorplan(channel) * $dbu / 2) :
+              [$box yMax] + round($floorplan(channel) * $dbu / 2)}]
+          }
+        }
+      } else {
+        set x [expr {$pin_x + ($end_x > $pin_x ? 1 : -1) * ($along - $drop)}]
+        set y $end_y
+      }
+      set master [$repeater getMaster]
+      $repeater setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
+      $repeater setPlacementStatus PLACED
+      incr moved_repeaters
+    }
+  }
+}
+puts "FLOW $moved_repeaters scan-output repeaters spread along their straight routes"
+
+# ------------------------------------------------------------------------------
 # Electrical repair
 # ------------------------------------------------------------------------------
 
@@ -19,7 +99,11 @@ estimate_parasitics -placement
 # It is lifted for the electrical repair, which then builds the enable's
 # buffer tree.
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
+set wire_limit {}
+if {[info exists place(max_wire_length)]} {
+  set wire_limit [list -max_wire_length $place(max_wire_length)]
+}
+repair_design -slew_margin 10 -cap_margin 10 {*}$wire_limit
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 estimate_parasitics -placement
@@ -37,6 +121,33 @@ if {[info exists scan(end_drive)]} {
 # The placed stage must close with 85 ps of setup slack at the slow corner,
 # against the SDC's uncertainty and derates.
 set setup_margin_ps 85
+
+# Scan cells are barred from the resizer, so a flop keeps the x1 drive of
+# synthesis whatever its load. An x1 flop with four loads or more and less
+# than the margin at its output takes its x3 twin. In R26 the QN of
+# in_data[631]_reg rose in 178 ps on its seven CRC loads.
+set strong_flops 0
+foreach cell [get_cells -quiet -filter "ref_name =~ SDF?x1_*"] {
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  if {[llength $output] != 1 || [get_property $output slack_max] >= $setup_margin_ps} {
+    continue
+  }
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+  if {[llength $loads] < 4} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst $cell]
+  regsub {x1_} [[$inst getMaster] getName] {x3_} twin
+  set master [[ord::get_db] findMaster $twin]
+  if {$master eq "NULL"} {
+    flow_fail "missing scan cell $twin"
+  }
+  $inst swapMaster $master
+  incr strong_flops
+}
+puts "FLOW $strong_flops loaded scan flops swapped to drive 3"
+estimate_parasitics -placement
+
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
 detailed_placement
 optimize_mirroring

@@ -76,6 +76,15 @@ set bumps(pad)                 16.0
 set bumps(points)              8
 
 # ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+# Repeaters every 100 um at most, as the port budgets assume. In R26 the
+# rebuilt_ready tree had a 124 um wire into one gate and the frag_job decode
+# 185 um into its slot_select register.
+set place(max_wire_length)     100
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 

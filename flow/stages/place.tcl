@@ -8,7 +8,6 @@ foreach file [glob $::env(PROJECT_ROOT)/flow/lib/*.tcl] {
 set block [start_stage place]
 
 load_stage $block 3_gpl
-estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
 # Repeaters of the partitions' scan outputs
@@ -91,19 +90,90 @@ foreach partition $partitions {
 puts "FLOW $moved_repeaters scan-output repeaters spread along their straight routes"
 
 # ------------------------------------------------------------------------------
+# Raw reset to the east strip
+# ------------------------------------------------------------------------------
+
+# The egress clears rebuilt_valid at the first edge of a reset, so the raw
+# core_rst_n port reaches its gates in the east strip within the port's
+# 377 ps. Global placement built one buffer tree for every load of the port,
+# and the branch to the east strip ran up the west strip and back across a
+# channel, 550 um against 300 um straight (R26). The loads east of the
+# partitions get a branch of their own from the port buffer, with a buffer in
+# the south-east corner and one halfway up the east strip, and the buffers
+# that drove them alone are removed.
+set reset_port [$block_db findBTerm core_rst_n]
+if {$reset_port ne "NULL" && [llength $partitions]} {
+  set east_edge [tcl::mathfunc::max {*}[lmap partition $partitions {[$partition getBBox] xMax}]]
+  set south_edge [tcl::mathfunc::min {*}[lmap partition $partitions {[$partition getBBox] yMin}]]
+  set port_buffer [[lindex [net_loads [$reset_port getNet]] 0] getInst]
+  set east_loads {}
+  set tree_buffers {}
+  set nets [list [[$port_buffer findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach load [net_loads $net] {
+      set inst [$load getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend tree_buffers $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[lindex [$load getAvgXY] 1] > $east_edge} {
+        lappend east_loads $load
+      }
+    }
+  }
+  if {[llength $east_loads]} {
+    set sum_x 0
+    set sum_y 0
+    foreach load $east_loads {
+      lassign [$load getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set load_x [expr {$sum_x / [llength $east_loads]}]
+    set load_y [expr {$sum_y / [llength $east_loads]}]
+    set corner_y [expr {$south_edge / 2}]
+    set east_pins {}
+    foreach load $east_loads {
+      $load disconnect
+      lappend east_pins $load NULL
+    }
+    set master BUFx12f_ASAP7_75t_SL
+    set height [[[ord::get_db] findMaster $master] getHeight]
+    set upper [add_leaf_driver reset_east_1 $master $east_pins $load_x [expr {($corner_y + $load_y) / 2 - $height / 2}]]
+    [$block_db findNet reset_east_1_net] setSigType SIGNAL
+    set lower [add_leaf_driver reset_east_0 $master {} $load_x [expr {$corner_y - $height / 2}]]
+    [$block_db findNet reset_east_0_net] setSigType SIGNAL
+    feed_leaf_driver $upper [$block_db findNet reset_east_0_net]
+    feed_leaf_driver $lower [[$port_buffer findITerm Y] getNet]
+
+    # Buffers left without loads, from the leaves up
+    set removed 0
+    foreach buffer [lreverse $tree_buffers] {
+      set output [[$buffer findITerm Y] getNet]
+      if {[llength [net_loads $output]] == 0} {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm Y] disconnect
+        odb::dbNet_destroy $output
+        odb::dbInst_destroy $buffer
+        incr removed
+      }
+    }
+    puts "FLOW [llength $east_loads] loads of core_rst_n east of the partitions on a branch of their own, $removed buffers removed"
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Electrical repair
 # ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
 
 # Case analysis holds scan_en at 0 in the functional mode, and repair skips
 # a constant net, so the enable would reach all scan flops from one buffer.
 # It is lifted for the electrical repair, which then builds the enable's
 # buffer tree.
 unset_case_analysis [get_ports scan_en]
-set wire_limit {}
-if {[info exists place(max_wire_length)]} {
-  set wire_limit [list -max_wire_length $place(max_wire_length)]
-}
-repair_design -slew_margin 10 -cap_margin 10 {*}$wire_limit
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 estimate_parasitics -placement
@@ -123,11 +193,16 @@ if {[info exists scan(end_drive)]} {
 set setup_margin_ps 85
 
 # Scan cells are barred from the resizer, so a flop keeps the x1 drive of
-# synthesis whatever its load. An x1 flop with four loads or more and less
-# than the margin at its output takes its x3 twin. In R26 the QN of
-# in_data[631]_reg rose in 178 ps on its seven CRC loads.
+# synthesis whatever its load. In a block that sets scan(loaded_drive), an
+# x1 flop with four loads or more and less than the margin at its output
+# takes the twin of that drive. In R26 the QN of in_data[631]_reg rose in
+# 178 ps on its seven CRC loads.
 set strong_flops 0
-foreach cell [get_cells -quiet -filter "ref_name =~ SDF?x1_*"] {
+set loaded_flops {}
+if {[info exists scan(loaded_drive)]} {
+  set loaded_flops [get_cells -quiet -filter "ref_name =~ SDF?x1_*"]
+}
+foreach cell $loaded_flops {
   set output [get_pins -of_objects $cell -filter "direction == output"]
   if {[llength $output] != 1 || [get_property $output slack_max] >= $setup_margin_ps} {
     continue
@@ -137,7 +212,7 @@ foreach cell [get_cells -quiet -filter "ref_name =~ SDF?x1_*"] {
     continue
   }
   set inst [sta::sta_to_db_inst $cell]
-  regsub {x1_} [[$inst getMaster] getName] {x3_} twin
+  regsub {x1_} [[$inst getMaster] getName] "x$scan(loaded_drive)_" twin
   set master [[ord::get_db] findMaster $twin]
   if {$master eq "NULL"} {
     flow_fail "missing scan cell $twin"
@@ -145,11 +220,26 @@ foreach cell [get_cells -quiet -filter "ref_name =~ SDF?x1_*"] {
   $inst swapMaster $master
   incr strong_flops
 }
-puts "FLOW $strong_flops loaded scan flops swapped to drive 3"
-estimate_parasitics -placement
+if {$strong_flops} {
+  puts "FLOW $strong_flops loaded scan flops swapped to drive $scan(loaded_drive)"
+  estimate_parasitics -placement
+}
 
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
 detailed_placement
+
+# A block may ask for more passes from parasitics estimated afresh
+# (repair(setup_passes)). The first pass can spend most of its iterations on
+# an endpoint that its own incremental estimate reads far worse than the
+# design is. On the top it stayed on u_ingress.slot_select[10]_reg/D at
+# +29.2 ps from iteration 460 to its end at 1,200, and the endpoint then
+# read +148.7 ps (R26, R29).
+set passes [expr {[info exists repair(setup_passes)] ? $repair(setup_passes) : 1}]
+for {set pass 2} {$pass <= $passes} {incr pass} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
+  detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 

@@ -76,17 +76,18 @@ set bumps(pad)                 16.0
 set bumps(points)              8
 
 # ------------------------------------------------------------------------------
-# Placement
+# Scan
 # ------------------------------------------------------------------------------
 
-# Repeaters every 100 um at most, as the port budgets assume. In R26 the
-# rebuilt_ready tree had a 124 um wire into one gate and the frag_job decode
-# 185 um into its slot_select register.
-set place(max_wire_length)     100
+# Drive of the scan flops that the placed stage strengthens
+set scan(loaded_drive)         3
 
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
+
+# Setup repair passes at placement
+set repair(setup_passes)       2
 
 # Setup repair stops after this many iterations. After the tree, the ingress
 # and egress clock-gate enables miss by 110 to 350 ps, because each enable

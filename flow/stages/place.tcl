@@ -95,70 +95,84 @@ puts "FLOW $moved_repeaters scan-output repeaters spread along their straight ro
 
 # The egress clears rebuilt_valid at the first edge of a reset, so the raw
 # core_rst_n port reaches its gates in the east strip within the port's
-# 377 ps. Global placement built one buffer tree for every load of the port,
-# and the branch to the east strip ran up the west strip and back across a
-# channel, 550 um against 300 um straight (R26). The loads east of the
-# partitions get a branch of their own from the port buffer, with a buffer in
-# the south-east corner and one halfway up the east strip, and the buffers
-# that drove them alone are removed.
+# 377 ps, and the port's inverse reaches the egress reset register. Global
+# placement built one tree of buffers and inverters for every load of the
+# port, and the branch to the east strip ran up the west strip and back
+# across a channel, 550 um against 300 um straight (R26). The loads east of
+# the partitions get a branch of their own from the port buffer, with a
+# buffer in the south-east corner, one halfway up the east strip and an
+# inverter of their own for the loads that take the inverse. Buffers and
+# inverters left without loads are removed.
 set reset_port [$block_db findBTerm core_rst_n]
 if {$reset_port ne "NULL" && [llength $partitions]} {
   set east_edge [tcl::mathfunc::max {*}[lmap partition $partitions {[$partition getBBox] xMax}]]
   set south_edge [tcl::mathfunc::min {*}[lmap partition $partitions {[$partition getBBox] yMin}]]
   set port_buffer [[lindex [net_loads [$reset_port getNet]] 0] getInst]
-  set east_loads {}
-  set tree_buffers {}
-  set nets [list [[$port_buffer findITerm Y] getNet]]
+  set east_loads [dict create 0 {} 1 {}]
+  set tree_cells {}
+  set nets [list [list [[$port_buffer findITerm Y] getNet] 0]]
   while {[llength $nets]} {
-    set nets [lassign $nets net]
+    set nets [lassign $nets entry]
+    lassign $entry net inverted
     foreach load [net_loads $net] {
       set inst [$load getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
-        lappend tree_buffers $inst
-        lappend nets [[$inst findITerm Y] getNet]
+      set name [[$inst getMaster] getName]
+      if {[string match BUF* $name] || [string match INV* $name]} {
+        lappend tree_cells $inst
+        lappend nets [list [[$inst findITerm Y] getNet] [expr {$inverted ^ [string match INV* $name]}]]
       } elseif {[lindex [$load getAvgXY] 1] > $east_edge} {
-        lappend east_loads $load
+        dict lappend east_loads $inverted $load
       }
     }
   }
-  if {[llength $east_loads]} {
+  set all_east [concat [dict get $east_loads 0] [dict get $east_loads 1]]
+  if {[llength $all_east]} {
     set sum_x 0
     set sum_y 0
-    foreach load $east_loads {
+    foreach load $all_east {
       lassign [$load getAvgXY] found x y
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
     }
-    set load_x [expr {$sum_x / [llength $east_loads]}]
-    set load_y [expr {$sum_y / [llength $east_loads]}]
+    set load_x [expr {$sum_x / [llength $all_east]}]
+    set load_y [expr {$sum_y / [llength $all_east]}]
     set corner_y [expr {$south_edge / 2}]
-    set east_pins {}
-    foreach load $east_loads {
-      $load disconnect
-      lappend east_pins $load NULL
+    set east_pins [dict create 0 {} 1 {}]
+    foreach inverted {0 1} {
+      foreach load [dict get $east_loads $inverted] {
+        $load disconnect
+        dict lappend east_pins $inverted $load NULL
+      }
     }
     set master BUFx12f_ASAP7_75t_SL
     set height [[[ord::get_db] findMaster $master] getHeight]
-    set upper [add_leaf_driver reset_east_1 $master $east_pins $load_x [expr {($corner_y + $load_y) / 2 - $height / 2}]]
+    set upper [add_leaf_driver reset_east_1 $master [dict get $east_pins 0] \
+      $load_x [expr {($corner_y + $load_y) / 2 - $height / 2}]]
     [$block_db findNet reset_east_1_net] setSigType SIGNAL
     set lower [add_leaf_driver reset_east_0 $master {} $load_x [expr {$corner_y - $height / 2}]]
     [$block_db findNet reset_east_0_net] setSigType SIGNAL
     feed_leaf_driver $upper [$block_db findNet reset_east_0_net]
     feed_leaf_driver $lower [[$port_buffer findITerm Y] getNet]
+    if {[llength [dict get $east_pins 1]]} {
+      set inverter [add_leaf_driver reset_east_inverse INVx3_ASAP7_75t_SL [dict get $east_pins 1] \
+        $load_x [expr {$load_y - $height / 2}]]
+      [$block_db findNet reset_east_inverse_net] setSigType SIGNAL
+      feed_leaf_driver $inverter [$block_db findNet reset_east_1_net]
+    }
 
-    # Buffers left without loads, from the leaves up
+    # From the leaves up
     set removed 0
-    foreach buffer [lreverse $tree_buffers] {
-      set output [[$buffer findITerm Y] getNet]
+    foreach cell [lreverse $tree_cells] {
+      set output [[$cell findITerm Y] getNet]
       if {[llength [net_loads $output]] == 0} {
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm Y] disconnect
+        [$cell findITerm A] disconnect
+        [$cell findITerm Y] disconnect
         odb::dbNet_destroy $output
-        odb::dbInst_destroy $buffer
+        odb::dbInst_destroy $cell
         incr removed
       }
     }
-    puts "FLOW [llength $east_loads] loads of core_rst_n east of the partitions on a branch of their own, $removed buffers removed"
+    puts "FLOW [llength [dict get $east_loads 0]] loads of core_rst_n and [llength [dict get $east_loads 1]] of its inverse east of the partitions on a branch of their own, $removed cells removed"
   }
 }
 

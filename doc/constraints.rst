@@ -89,6 +89,37 @@ through ctrl registers and are timed against ``ctrl_clk``, the others against
 ``core_clk``. In shift mode the tester is given 40% of the period on every
 port, the share that the specification gives the fragment input.
 
+A budget B leaves the top 915 - B ps for the inside part of a port path,
+setup of the capturing register included. After placement that part must
+also hold the stage's 85 ps margin, so it is at most 453 ps behind a 377 ps
+port and 360 ps behind ``rebuilt_ready``. The worst placed path of each port
+group that came near the margin is listed in the following table, at SS with
+placement parasitics.
+
+=================  ==================================================  ==========  ==========
+Port               Route of the worst path                             R26 (ps)    R29 (ps)
+=================  ==================================================  ==========  ==========
+``scan_out[0]``    ``u_partition0`` pin, 372 um to the south edge      +63.3       +117.5
+``rebuilt_ready``  east edge to the hold multiplexers of the egress    +69.5       +86.5
+                   output registers, along the east strip
+``frag_job``       west edge, slot decode, ``slot_select`` registers   +73.4       +88.1
+                   in the south strip
+``core_rst_n``     south edge to ``egress_reset_early`` in the east    +77.1       +91.1
+                   strip (R26), to ``head_open`` in the ingress (R29)
+=================  ==================================================  ==========  ==========
+
+After the tree the budgets count from the mean clock arrival of all the
+top's registers (section 1), and a register that is clocked ahead of the mean
+loses the difference on every input path that it captures. At the tree stage
+of R29 the mean stood at 397.7 ps at SS, and the registers that capture the
+worst input paths were clocked 69 to 80 ps ahead of it (``rebuilt_valid_reg``
+at 317.3 ps, ``egress_reset_early_reg`` at 319.0 ps, ``rebuilt_data[13]_reg``
+at 328.4 ps), as in R26. The input paths of ``rebuilt_ready`` and
+``frag_job`` therefore keep 11.7 to 31.7 ps after the tree, against the 40 ps
+that the tree stage must leave. The budgets are the specification's, so this
+offset must be closed in the tree, with the port registers clocked at the
+mean.
+
 5. Partition port budgets
 =========================
 
@@ -163,6 +194,11 @@ After placement of the top (run R11), the outside part of ``core_rst_n``
 measured 138 to 307 ps and that of ``in_coef`` 392 to 482 ps. The outside part
 of the drain outputs of ``u_partition0`` measured 664 ps, 44 ps over its budget,
 and is open until the partition views come from a routed partition.
+
+The outside part of ``scan_out`` of ``u_partition0`` measured 759 ps after
+placement of the top in R26, 39 ps over its budget, because its repeaters
+stood in the east strip and its wire ran 480 um. With the repeaters in the
+channels below the pin (R29) it measured 709 ps.
 
 5.3 Second split
 ----------------

@@ -209,8 +209,8 @@ set setup_margin_ps 85
 # Scan cells are barred from the resizer, so a flop keeps the x1 drive of
 # synthesis whatever its load. In a block that sets scan(loaded_drive), an
 # x1 flop with four loads or more and less than the margin at its output
-# takes the twin of that drive. In R26 the QN of in_data[631]_reg rose in
-# 178 ps on its seven CRC loads.
+# takes the twin of that drive. In R26 in_data[631]_reg drove its seven CRC
+# loads with 178 ps of slew.
 set strong_flops 0
 set loaded_flops {}
 if {[info exists scan(loaded_drive)]} {
@@ -244,8 +244,8 @@ detailed_placement
 
 # A block may ask for more passes from parasitics estimated afresh
 # (repair(setup_passes)). The first pass can spend most of its iterations on
-# an endpoint that its own incremental estimate reads far worse than the
-# design is. On the top it stayed on u_ingress.slot_select[10]_reg/D at
+# an endpoint that its incremental estimate reads far worse than a fresh
+# estimate does. On the top it stayed on u_ingress.slot_select[10]_reg/D at
 # +29.2 ps from iteration 460 to its end at 1,200, and the endpoint then
 # read +148.7 ps (R26, R29).
 set passes [expr {[info exists repair(setup_passes)] ? $repair(setup_passes) : 1}]

@@ -8,11 +8,179 @@ foreach file [glob $::env(PROJECT_ROOT)/flow/lib/*.tcl] {
 set block [start_stage place]
 
 load_stage $block 3_gpl
-estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Repeaters of the partitions' scan outputs
+# ------------------------------------------------------------------------------
+
+# A scan output leaves its partition on the south edge and crosses the
+# partitions below on M7. Global placement cannot put its repeaters over a
+# partition and pushed those of u_partition0 into the east strip, 480 um of
+# wire against 372 um straight (R26). Each chain is spread evenly along the
+# straight route, down from the pin and along the south strip to the port
+# buffer, and a repeater that falls over a partition moves into the nearest
+# channel.
+set block_db   [ord::get_db_block]
+set dbu        [$block_db getDbUnitsPerMicron]
+set hard       [hard_blocks $block]
+set partitions {}
+foreach inst [$block_db getInsts] {
+  if {[[$inst getMaster] getName] in $hard} {
+    lappend partitions $inst
+  }
+}
+set moved_repeaters 0
+foreach partition $partitions {
+  foreach iterm [$partition getITerms] {
+    if {![$iterm isOutputSignal] || ![string match scan_out* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set chain {}
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+      set loads [net_loads $net]
+      if {[llength $loads] != 1} {
+        break
+      }
+      set next [[lindex $loads 0] getInst]
+      if {![string match BUF* [[$next getMaster] getName]]} {
+        break
+      }
+      lappend chain $next
+      set net [[$next findITerm Y] getNet]
+    }
+    if {[llength $chain] < 2} {
+      continue
+    }
+
+    # The last buffer drives the port and stays where it is
+    set anchor [lindex $chain end]
+    set chain  [lrange $chain 0 end-1]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    lassign [$anchor getLocation] end_x end_y
+    set drop  [expr {$pin_y - $end_y}]
+    set total [expr {$drop + abs($end_x - $pin_x)}]
+    set step  [expr {$total / ([llength $chain] + 1)}]
+    set index 0
+    foreach repeater $chain {
+      incr index
+      set along [expr {$index * $step}]
+      if {$along <= $drop} {
+        set x $pin_x
+        set y [expr {$pin_y - $along}]
+        foreach other $partitions {
+          set box [$other getBBox]
+          if {$y > [$box yMin] && $y < [$box yMax] && $x > [$box xMin] && $x < [$box xMax]} {
+            set y [expr {$y - [$box yMin] < [$box yMax] - $y ?
+              [$box yMin] - round($floorplan(channel) * $dbu / 2) :
+              [$box yMax] + round($floorplan(channel) * $dbu / 2)}]
+          }
+        }
+      } else {
+        set x [expr {$pin_x + ($end_x > $pin_x ? 1 : -1) * ($along - $drop)}]
+        set y $end_y
+      }
+      set master [$repeater getMaster]
+      $repeater setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
+      $repeater setPlacementStatus PLACED
+      incr moved_repeaters
+    }
+  }
+}
+puts "FLOW $moved_repeaters scan-output repeaters spread along their straight routes"
+
+# ------------------------------------------------------------------------------
+# Raw reset to the east strip
+# ------------------------------------------------------------------------------
+
+# The egress clears rebuilt_valid at the first edge of a reset, so the raw
+# core_rst_n port reaches its gates in the east strip within the port's
+# 377 ps, and the port's inverse reaches the egress reset register. Global
+# placement built one tree of buffers and inverters for every load of the
+# port, and the branch to the east strip ran up the west strip and back
+# across a channel, 550 um against 300 um straight (R26). The loads east of
+# the partitions get a branch of their own from the port buffer, with a
+# buffer in the south-east corner, one halfway up the east strip and an
+# inverter of their own for the loads that take the inverse. Buffers and
+# inverters left without loads are removed.
+set reset_port [$block_db findBTerm core_rst_n]
+if {$reset_port ne "NULL" && [llength $partitions]} {
+  set east_edge [tcl::mathfunc::max {*}[lmap partition $partitions {[$partition getBBox] xMax}]]
+  set south_edge [tcl::mathfunc::min {*}[lmap partition $partitions {[$partition getBBox] yMin}]]
+  set port_buffer [[lindex [net_loads [$reset_port getNet]] 0] getInst]
+  set east_loads [dict create 0 {} 1 {}]
+  set tree_cells {}
+  set nets [list [list [[$port_buffer findITerm Y] getNet] 0]]
+  while {[llength $nets]} {
+    set nets [lassign $nets entry]
+    lassign $entry net inverted
+    foreach load [net_loads $net] {
+      set inst [$load getInst]
+      set name [[$inst getMaster] getName]
+      if {[string match BUF* $name] || [string match INV* $name]} {
+        lappend tree_cells $inst
+        lappend nets [list [[$inst findITerm Y] getNet] [expr {$inverted ^ [string match INV* $name]}]]
+      } elseif {[lindex [$load getAvgXY] 1] > $east_edge} {
+        dict lappend east_loads $inverted $load
+      }
+    }
+  }
+  set all_east [concat [dict get $east_loads 0] [dict get $east_loads 1]]
+  if {[llength $all_east]} {
+    set sum_x 0
+    set sum_y 0
+    foreach load $all_east {
+      lassign [$load getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set load_x [expr {$sum_x / [llength $all_east]}]
+    set load_y [expr {$sum_y / [llength $all_east]}]
+    set corner_y [expr {$south_edge / 2}]
+    set east_pins [dict create 0 {} 1 {}]
+    foreach inverted {0 1} {
+      foreach load [dict get $east_loads $inverted] {
+        $load disconnect
+        dict lappend east_pins $inverted $load NULL
+      }
+    }
+    set master BUFx12f_ASAP7_75t_SL
+    set height [[[ord::get_db] findMaster $master] getHeight]
+    set upper [add_leaf_driver reset_east_1 $master [dict get $east_pins 0] \
+      $load_x [expr {($corner_y + $load_y) / 2 - $height / 2}]]
+    [$block_db findNet reset_east_1_net] setSigType SIGNAL
+    set lower [add_leaf_driver reset_east_0 $master {} $load_x [expr {$corner_y - $height / 2}]]
+    [$block_db findNet reset_east_0_net] setSigType SIGNAL
+    feed_leaf_driver $upper [$block_db findNet reset_east_0_net]
+    feed_leaf_driver $lower [[$port_buffer findITerm Y] getNet]
+    if {[llength [dict get $east_pins 1]]} {
+      set inverter [add_leaf_driver reset_east_inverse INVx3_ASAP7_75t_SL [dict get $east_pins 1] \
+        $load_x [expr {$load_y - $height / 2}]]
+      [$block_db findNet reset_east_inverse_net] setSigType SIGNAL
+      feed_leaf_driver $inverter [$block_db findNet reset_east_1_net]
+    }
+
+    # From the leaves up
+    set removed 0
+    foreach cell [lreverse $tree_cells] {
+      set output [[$cell findITerm Y] getNet]
+      if {[llength [net_loads $output]] == 0} {
+        [$cell findITerm A] disconnect
+        [$cell findITerm Y] disconnect
+        odb::dbNet_destroy $output
+        odb::dbInst_destroy $cell
+        incr removed
+      }
+    }
+    puts "FLOW [llength [dict get $east_loads 0]] loads of core_rst_n and [llength [dict get $east_loads 1]] of its inverse east of the partitions on a branch of their own, $removed cells removed"
+  }
+}
 
 # ------------------------------------------------------------------------------
 # Electrical repair
 # ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
 
 # Case analysis holds scan_en at 0 in the functional mode, and repair skips
 # a constant net, so the enable would reach all scan flops from one buffer.
@@ -37,8 +205,55 @@ if {[info exists scan(end_drive)]} {
 # The placed stage must close with 85 ps of setup slack at the slow corner,
 # against the SDC's uncertainty and derates.
 set setup_margin_ps 85
+
+# Scan cells are barred from the resizer, so a flop keeps the x1 drive of
+# synthesis whatever its load. In a block that sets scan(loaded_drive), an
+# x1 flop with four loads or more and less than the margin at its output
+# takes the twin of that drive. In R26 in_data[631]_reg drove its seven CRC
+# loads with 178 ps of slew.
+set strong_flops 0
+set loaded_flops {}
+if {[info exists scan(loaded_drive)]} {
+  set loaded_flops [get_cells -quiet -filter "ref_name =~ SDF?x1_*"]
+}
+foreach cell $loaded_flops {
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  if {[llength $output] != 1 || [get_property $output slack_max] >= $setup_margin_ps} {
+    continue
+  }
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+  if {[llength $loads] < 4} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst $cell]
+  regsub {x1_} [[$inst getMaster] getName] "x$scan(loaded_drive)_" twin
+  set master [[ord::get_db] findMaster $twin]
+  if {$master eq "NULL"} {
+    flow_fail "missing scan cell $twin"
+  }
+  $inst swapMaster $master
+  incr strong_flops
+}
+if {$strong_flops} {
+  puts "FLOW $strong_flops loaded scan flops swapped to drive $scan(loaded_drive)"
+  estimate_parasitics -placement
+}
+
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
 detailed_placement
+
+# A block may ask for more passes from parasitics estimated afresh
+# (repair(setup_passes)). The first pass can spend most of its iterations on
+# an endpoint that its incremental estimate reads far worse than a fresh
+# estimate does. On the top it stayed on u_ingress.slot_select[10]_reg/D at
+# +29.2 ps from iteration 460 to its end at 1,200, and the endpoint then
+# read +148.7 ps (R26, R29).
+set passes [expr {[info exists repair(setup_passes)] ? $repair(setup_passes) : 1}]
+for {set pass 2} {$pass <= $passes} {incr pass} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
+  detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 

@@ -76,8 +76,18 @@ set bumps(pad)                 16.0
 set bumps(points)              8
 
 # ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+# Drive of the scan flops that the placed stage strengthens
+set scan(loaded_drive)         3
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
+
+# Setup repair passes at placement
+set repair(setup_passes)       2
 
 # Setup repair stops after this many iterations. After the tree, the ingress
 # and egress clock-gate enables miss by 110 to 350 ps, because each enable

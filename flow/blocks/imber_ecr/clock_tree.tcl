@@ -171,6 +171,22 @@ foreach quarter {1 2 3} {
 set spacing 120.0
 set taps    [dict create]
 
+# A tap whose sinks lie on both sides of the coefficient SRAM column is cut
+# there, and the far part gets a tap of its own, fed through the nearest gap
+# between the SRAMs or round the nearest end. The router took the tree
+# builder's west2 register net round the north end of the column on M4 and
+# M5, and the leaves west of it were clocked up to 80 ps after those east
+# of it (R26, SS, extracted), where the placement estimate, straight over
+# the SRAMs, saw 20 ps.
+set sram_masters {}
+foreach inst [$db_block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] ni $partition_masters} {
+    lappend sram_masters [$master getName]
+  }
+}
+set sram_columns [clock_macro_columns [lsort -unique $sram_masters] 5.0 2.0]
+
 lassign [clock_centre $split] split_x split_y
 dict set taps core_clk_top [clock_tap core_clk_top "" [clock_output_net $repeater] \
   [list $split_x $split_y] [list $split_x $split_y] $trunk_cell $boxes $spacing 0]
@@ -210,6 +226,18 @@ foreach clock {core_clk ctrl_clk} loads [list $core_loads $ctrl_loads] {
 
   dict for {name iterms} $groups {
     set at_end [expr {![string match *_gate\[0-9\]* $name]}]
+    lassign [clock_far_sinks $iterms $sram_columns [lindex $hub_point 0] 2.0] iterms far crossing
+    if {[llength $far]} {
+      regsub {_(registers|gates)$} $name {_outer_\1} far_name
+      dict set taps ${far_name}_crossing [clock_tap ${far_name}_crossing $hub $hub_net $hub_point $crossing \
+        $branch_cell $boxes $spacing 1]
+      dict set taps $far_name [clock_tap $far_name ${far_name}_crossing \
+        [clock_tap_net [dict get $taps ${far_name}_crossing]] $crossing [clock_mean_point $far] \
+        $branch_cell $boxes $spacing $at_end]
+      clock_move_loads $far [clock_tap_net [dict get $taps $far_name]]
+      puts [format "FLOW-CLOCK %s: %d sinks beyond the SRAM column, crossing at %.1f %.1f" \
+        $name [llength $far] {*}$crossing]
+    }
     dict set taps $name [clock_tap $name $hub $hub_net $hub_point [clock_mean_point $iterms] \
       $branch_cell $boxes $spacing $at_end]
     clock_move_loads $iterms [clock_tap_net [dict get $taps $name]]

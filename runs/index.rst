@@ -39,6 +39,7 @@ R24  rebuild_partition  sign-off, record  -32.9     -911      -1.6    0         
 R25  imber_ecr          bench on RTL      --        --        --      --        --   --             --          r25_dr25_cases
 R26  imber_ecr          sign-off (part)   -40.8     -1,185    -3.9    0         0    53,136         8,923       r26_top_tree_rtl
 R27  rebuild_partition  sign-off, record  +11.7     0         +3.3    0         0    31,365         4,484       r27_partition_leaves
+R28  imber_ecr          clock tree        +7.3      0         +9.9    --        --   52,111         8,817       r28_top_port_skew
 ===  =================  ================  ========  ========  ======  ========  ===  =============  ==========  =============================
 
 (*) from a trial global route of the top after placement, made on a scratch
@@ -75,7 +76,10 @@ copies that drive their registers and split clock leaves to GDS on the
 partition of R20, with 0 router markers and DRC, LVS and IR passing. R27 rebuilt the partition on the changed flow. Split
 leaves of gate copies overloaded the level-1 clock nets. With them left
 whole, and the ECO stage taking the wires of a net whose pin had no access
-point, it reached SIGNOFF OPEN with only the slew of ``scan_en`` open.
+point, it reached SIGNOFF OPEN with only the slew of ``scan_en`` open. R28 found
+that R26's late port register hung on a tree net that the router took round
+the coefficient SRAM column, and cut such taps at the column. The top was
+taken through the tree stage again on R26's placement.
 
 2. Known weaknesses of the checks
 =================================

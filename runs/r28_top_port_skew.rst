@@ -43,7 +43,7 @@ others. The excess lies in one net. The register tile ``west2`` took the
 SRAM column, and the tree builder put its root at their mean point, just
 east of ``u_ram0``. Its net ``clknet_0_core_clk_west2_registers`` drives 14
 buffers (8 of the tree builder and 6 copies of split leaves) over a box of
-34 x 81 um. M4 is blocked over the SRAMs and M5 runs north, so the router took
+34 x 81 um. M4 is blocked over the SRAMs and M5 is vertical, so the router took
 the net round the north end of the column (186 um of wire, 78 um on M4 and
 108 um on M5, against a half-perimeter of 115.5 um). The leaves east of the
 column were reached 10 ps after the root's output and those west of it
@@ -51,7 +51,7 @@ column were reached 10 ps after the root's output and those west of it
 placement estimate runs the same net straight over the SRAMs and saw 4.5 to
 26.2 ps, so the tree stage found the tile within 331.3 to 357.3 ps and the
 port registers within 25.5 ps of the mean. The global route of R26 already
-clocked a leaf of this net 113.6 ps after the mean (``5_grt_clock.rpt``),
+clocked a register below this net 113.6 ps after the flop mean (``5_grt_clock.rpt``),
 but no check reads the port registers there.
 
 Of the 1,607 clock nets with two or more loads, only three gained more than
@@ -77,10 +77,9 @@ Register                               SS      FF
 ``u_ingress.slot_select[16]_reg``      -27.5   --
 =====================================  ======  ======
 
-``slot_select[48]`` sits below a head-gate copy of the ``south0_gates`` tap
-and ``rebuilt_data`` below the egress output gate, both of which are
-early by their own cell and are balanced by tap means as before. The
-``ctrl_clk`` port registers stay within 16.8 ps.
+``slot_select[48]`` hangs below a head-gate copy of the ``south0_gates`` tap
+and ``rebuilt_data`` below the egress output gate, and neither path changes
+with the fix below. The ``ctrl_clk`` port registers stay within 16.8 ps.
 
 2. Fix
 ======
@@ -132,18 +131,18 @@ has a buffer at both ends, and the root net of its tree spans 60 um with
 six loads, all west of the column. Hold before repair read 8.6 ps worse at
 FF, which was not traced, and the repair met it with 247 more buffers.
 
-
 4. Not run
 ==========
 
 Global route, detailed route, extraction and sign-off of the rebuilt top
 were not run, so the extracted port-register figure of R28 is not known.
 The figures at the tree stage cannot show the fault, because the placement
-estimate missed it in R26 too. A global route of R28's ``4_cts.odb`` (the
-flow's limits, no repair) was stopped after 34 of its 50 congestion
-iterations at 3 threads, where R26's first global route had taken 13, and
-whether the crossings through the 0.96 um gaps add to the congestion was
-not read.
+estimate missed it in R26 too. A global route of R28's ``4_cts.odb`` with
+the flow's limits was stopped after 34 of its 50 congestion iterations at
+3 threads, where R26's first global route had taken 13. Run again with 5
+iterations and the congestion left, it ended with 20 overflows on M6, all
+on ``in_tag[0]`` at the west pins of ``u_partition0`` (x = 41.6 to 51.3 um,
+y = 272 um), and none at the SRAM column.
 
 Whether the router takes the crossing wires, which carry the double-spacing
 rule of the tap wires, through the gaps or round an end of the column was

@@ -131,6 +131,28 @@ has a buffer at both ends, and the root net of its tree spans 60 um with
 six loads, all west of the column. Hold before repair read 8.6 ps worse at
 FF, which was not traced, and the repair met it with 247 more buffers.
 
+Because the placement estimate cannot show the fault, R28's ``4_cts.odb``
+was also routed globally in a scratch session with the flow's limits (5
+congestion iterations, no repair) and read on global-route parasitics, as
+given in the following table (ps from the mean).
+
+=============================================  ==============  ==============
+Figure at global route, before repair          SS              FF
+=============================================  ==============  ==============
+``core_clk`` port registers from the mean      -34.5, +31.7    -27.6, +23.9
+``partition_rst_n[1]_reg``                     +0.2            -4.0
+``partition_rst_n[0]_reg``                     +0.7            -4.0
+``ctrl_clk`` port registers from the mean      -13.6, +16.1    -14.2, +14.5
+largest wire delay of a west root net          19.9            --
+=============================================  ==============  ==============
+
+The latest port registers are now ``u_ingress.used_select[20]_reg`` and
+``slot_select[35]_reg`` (+31.7 ps), and the earliest ``rebuilt_data[31]``,
+``[4]`` and ``[14]_reg`` below the egress output gate (-34.5 ps), whose
+path the fix does not touch and which sign-off read at -29.2 ps in R26.
+Setup read -53.9 ps and hold -32.0 ps there before repair, where R26's
+global route read -96.8 and -77.4 ps before its repair.
+
 4. Not run
 ==========
 

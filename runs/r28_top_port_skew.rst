@@ -156,7 +156,7 @@ global route read -96.8 and -77.4 ps before its repair.
 4. Not run
 ==========
 
-Global route, detailed route, extraction and sign-off of the rebuilt top
+The flow's global route with repair, detailed route, extraction and sign-off of the rebuilt top
 were not run, so the extracted port-register figure of R28 is not known.
 The figures at the tree stage cannot show the fault, because the placement
 estimate missed it in R26 too. A global route of R28's ``4_cts.odb`` with

@@ -742,7 +742,13 @@ both levels a copy's registers lie within 30 um (half-perimeter), and every
 leaf net of the tree, its driver included, spans at most 30 um and drives at
 most 16 registers or gate copies, because the tree builder left leaves of 27
 gate copies and of 83 um, whose clock pins reached 72 to 82 ps of slew at
-SS. The top's scan chains are stitched again
+SS. A register or gate tap whose sinks lie on both sides of the coefficient
+macro column is cut at the column, and its far part gets a tap of its own,
+fed from the hub through the nearest gap between the macros or round the
+nearest end, with a placed buffer at each end of the crossing wire. The tree
+builder placed such a tap's root west of the column and the router took its
+net round the column's north end, 186 um against 115.5 um, so that the
+registers beyond the column were clocked up to 80 ps late (R26, R28). The top's scan chains are stitched again
 once the tree is built, so that the flops of one clock leaf net follow each
 other and few shift paths cross between branches.
 

@@ -150,14 +150,17 @@ build/$(1)/5_route.odb: build/$(1)/route.stamp
 
 # Timing repair on the routed database with extracted parasitics. The routed
 # database is extracted in a session of its own first (ECO_STEP=extract),
-# because extraction rewrites the wires of the database in its session.
-build/$(1)/eco.stamp: FORCE build/$(1)/5_route.odb flow/stages/eco.tcl $(FLOW_LIB) $(call block_settings,$(1)) build/tech/tech.tcl $(call block_views,$(1))
+# because extraction rewrites the wires of the database in its session. The
+# markers left by the route, the extraction and the timing of the result
+# follow in another session (eco_finish.tcl).
+build/$(1)/eco.stamp: FORCE build/$(1)/5_route.odb flow/stages/eco.tcl flow/stages/eco_finish.tcl $(FLOW_LIB) $(call block_settings,$(1)) build/tech/tech.tcl $(call block_views,$(1))
 	$$(stamp)
 
 build/$(1)/5_eco.odb: build/$(1)/eco.stamp
 	@mkdir -p build/$(1)/logs
 	BLOCK=$(1) ECO_STEP=extract $(OPENROAD) flow/stages/eco.tcl 2>&1 | tee build/$(1)/logs/eco_extract.log
 	$(call run_stage,$(1),eco)
+	$(call run_stage,$(1),eco_finish)
 
 # Fill, extraction and final timing, from the ECO stage where the block has one
 build/$(1)/final.stamp: FORCE build/$(1)/$(call routed_stage,$(1)).odb flow/stages/final.tcl $(FLOW_LIB) $(call block_settings,$(1)) build/tech/tech.tcl $(call block_views,$(1))

@@ -22,7 +22,8 @@ set reports [report_dir $block]
 # started from such wires finds minimum-area and spacing markers on every net.
 # make therefore runs this script twice: first with ECO_STEP=extract, which
 # only writes the SPEF of the routed database, then for the repair, which
-# reads it and never extracts before its route is saved.
+# reads it and saves its route. eco_finish.tcl then extracts the saved
+# route in a session of its own.
 set route_spef $dir/5_route.spef
 define_process_corner -ext_model_index 0 X
 if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
@@ -156,101 +157,11 @@ global_connect
 # reroutes for a marker, since it gave that pin no access point while the
 # net kept its wires (R27 trial: scan_en at u_drain.incoming[227]_reg/SE).
 # Such a net loses its wires too and the route starts again, at most three
-# times.
-proc route_eco_nets {reports round} {
-  set attempt 0
-  while 1 {
-    set route_log $reports/5_eco_route_${round}_$attempt.log
-    set route_command [list detailed_route \
-      -output_drc           $reports/5_eco_drc.rpt \
-      -drc_report_iter_step 1 \
-      -verbose 1]
-    if {![catch {tee -file $route_log $route_command} error]} {
-      return
-    }
-    set channel [open $route_log]
-    set stuck_pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
-    close $channel
-    if {![llength $stuck_pins] || [incr attempt] > 3} {
-      flow_fail "detailed route of the ECO stopped: $error"
-    }
-    foreach {match pin} $stuck_pins {
-      set inst [[ord::get_db_block] findInst [file dirname $pin]]
-      set net  [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm [file tail $pin]] getNet]}]
-      if {$net eq "NULL"} {
-        flow_fail "no net on $pin, which the router found without access point"
-      }
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts "FLOW [$net getName] loses its wires for its pin $pin without access point"
-    }
-  }
-}
-
+# times (route_eco_nets).
 file delete -force $reports/5_eco_drc.rpt
 route_eco_nets $reports 0
-
-# Markers that the route cannot mend sit where a new cell crowds the pins of
-# its neighbours (R30 trial: a hold buffer under a scan flop, whose SE and SI
-# wires the router shorted, 12 markers left after 60 passes). The signal nets
-# of every standard cell at such a marker lose their wires, and the route
-# runs again, at most twice. The first such round took the partition of R30
-# to 0 markers in 89 nets.
-set round 0
-while {[route_violations $reports/5_eco_drc.rpt] > [ndr_spacing_markers $reports/5_eco_drc.rpt] && $round < 2} {
-  incr round
-  set marker_nets [nets_at_markers $reports/5_eco_drc.rpt]
-  global_route -start_incremental
-  foreach net $marker_nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  apply_layer_limits $block
-  puts "FLOW marker round $round: [llength $marker_nets] nets lose their wires"
-  route_eco_nets $reports $round
-}
 global_connect
 save_stage $block 5_eco
-
-set markers      [route_violations $reports/5_eco_drc.rpt]
-set ndr_markers  [ndr_spacing_markers $reports/5_eco_drc.rpt]
-set violations   [expr {$markers - $ndr_markers}]
-set antenna_nets [check_antennas -report_file $reports/5_eco_antenna.rpt]
-check_supplies
-check_macros
-
-# ------------------------------------------------------------------------------
-# Timing on the extracted result
-# ------------------------------------------------------------------------------
-
-# The database is saved, so the extraction may now rewrite the session's wires
-set eco_spef $dir/5_eco.spef
-extract_parasitics -ext_model_file $tech(platform)/rcx_patterns.rules
-write_spef $eco_spef
-set spefs [dict create]
-foreach corner $corners {
-  read_spef -corner $corner $eco_spef
-  dict set spefs $corner $eco_spef
-}
-report_corners $block 5_eco
-report_shift $block 5_eco $spefs
-lassign [hold_buffer_figures] hold_count hold_area
 append_summary $block 5_eco [list \
-  parasitics           "OpenRCX, 5_eco.spef" \
   eco_cells            $changed_cells \
-  eco_nets             [dict size $touched] \
-  route_violations     $violations \
-  ndr_spacing_markers  $ndr_markers \
-  antenna_nets         $antenna_nets \
-  hold_buffers         $hold_count \
-  hold_buffer_area_um2 [format %.1f $hold_area]]
-
-if {$violations} {
-  flow_fail "$violations routing violations remain, see $reports/5_eco_drc.rpt"
-}
-if {$antenna_nets} {
-  flow_fail "$antenna_nets nets break the antenna rules"
-}
+  eco_nets             [dict size $touched]]

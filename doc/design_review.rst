@@ -361,3 +361,136 @@ The review also worked the following cases through the changes, and they held.
   and the balance of the trial tree holds. The rail between the level-1 buffer
   and its strap carried the drop of the 1.04% case, and a cell centred on the
   strap draws its current straight through the strap's via stack.
+
+7. Fifth review
+===============
+
+The fifth review covered one change to the clock tree of the top. A register
+or gate tap whose sinks lie on both sides of the coefficient macro column is
+cut at the column, and the part beyond it gets a tap of its own. That tap is
+fed from the hub through the nearest gap between the macros or round the
+nearest end, with a placed buffer at each end of the crossing wire. The review
+worked from the requirements and the clock tree and floorplan of the changed
+plan alone, without the RTL, the scripts or the runs. Obstructions, pins and
+width rules were read from the kit's LEF views of the 256x32 macro and of the
+metal stack, and buffer delays and slews from the kit's Liberty tables, so
+every figure in this section is a hand estimate.
+
+The cases of the fifth review are listed in the following table. Each stays
+open until the run named in its last column has been made on the routed top.
+
+=====  ======  ==========================================  ==========================================  =========  ======================  ======
+ID     Sev.    Failing case                                Fix                                         Where      Covered by              Status
+=====  ======  ==========================================  ==========================================  =========  ======================  ======
+DR-26  high    The 256x32 macro obstructs M1 to M4         One crossing for each clock and gap,        S 8.2,     routed length of        open
+               over its whole outline, so in a 0.96 um     on M4 at the minimum width with double      S 9        each crossing net at
+               gap only M2 and M4 run east to west,        spacing and held there by a route guide,               most 2 um over its
+               with about 19 M4 tracks clear of the        into a buffer west of the gap from which               buffers' distance
+               obstructions. The plan names neither        the far taps of that side hang. Otherwise              (fails on the R28
+               the layer nor the rule of the crossing      the crossing goes over the macro on M6,                net), no DRC in
+               wire. The trunk's rule of double width      which the macro leaves free, if the clock              the gaps
+               is illegal there, because 0.048 um is       nets may use M6. The mouth buffers stand
+               not in the M4 width table (0.024 um,        clear of the macro's control pins.
+               then 0.12 um). At the minimum width with
+               double spacing a gap holds about nine
+               clock wires, one for each cut tap of the
+               rows beside it, and 18 buffers at its
+               mouths. The east mouth of each gap lies
+               beside the clk, ce and we pins at one
+               macro's end (0.55 to 1.6 um in) and that
+               macro's own clock buffer (DR-23). A wire
+               that finds no track is taken round an end
+               up to 42 um away, about 95 um instead of
+               10.4 um, as in R26 and R28.
+DR-27  high    The hub stands in the partition column,     Every clock net that crosses the column,    S 9        clock nets with pins    open
+               east of the macros, so a tap whose sinks    the hub's feeds included, crosses as in                on both sides of the
+               all lie west of the column is also fed      DR-26. The far part is the part west of                column: the crossing
+               across it. The rule cuts only taps with     the column, away from the hub.                         nets only (fails
+               sinks on both sides, so this feed gets no                                                          on R28)
+               gap and no buffers, and the router can
+               take it round the north end as in R28,
+               with every register of the tap late. The
+               plan also calls one part far without
+               saying from where. Read from the tap
+               root, which the tree builder placed west
+               of the column in R26, the east part gets
+               the guided crossing and the west part
+               keeps the unguided one.
+DR-28  high    The crossing adds two buffers to the        The buffers are placed before the tree      S 9        insertion at most 595   open
+               far branch. A BUFx4f at SS takes about      is built, and the far chain is trimmed                 ps, skew at most 100
+               25 ps into the 10.4 um wire and about 40    with them in its path to the target of                 ps and port-register
+               ps into a far tap of 12 fF, about 65 ps     the near tap. The far buffer is sized                  skew within its
+               in all, and about 33 ps at FF. The plan     for its load at SS, or drives only the                 limit, each at SS and
+               does not say that the far tap's chain       root of its tap.                                       FF; clock-pin slew at
+               is trimmed with them in place. Placed                                                              most 60 ps at SS
+               after the trim, they make the registers
+               beyond the column about 65 ps late,
+               most of the 100 ps skew. Trimmed at SS,
+               the far and near branches differ in
+               make-up, and their skew at FF, and so
+               the port-register skew of the frag_*
+               registers beside the stack, is measured
+               nowhere. A BUFx4f at SS also gives 46
+               ps of slew at 11.5 fF and 87 ps at 23
+               fF, so a far buffer that drives a whole
+               tap of 16 flops and 30 um (about 16 fF)
+               reaches about 62 ps.
+DR-29  medium  A leaf net may span 30 um, and the column   Copies and leaf drivers are clustered       S 9        leaf nets with sinks    open
+               with its halos is 10.36 um wide, so a       on one side of the column only, and                    on both sides: none;
+               copy can drive flops on both sides. A       the column with its halos bounds every                 clock-pin slew at
+               full copy at the middle of the middle       cluster.                                               most 60 ps at SS
+               macro, with eight flops 2 um west of the
+               halo and eight 2 um east, spans about 14
+               x 4 um, within the bound. Routed like
+               the tap net of R28, its net runs 21 um
+               to the nearest gap, through it and 21
+               um back, about 60 um of wire. That is
+               61 to 69 ps at SS (DR-24) against 60 ps,
+               with the west flops clocked last.
+DR-30  medium  Paths between the two parts of a cut tap    Both parts hang from one chain at the       S 9        setup slack at          open
+               shared its chain and now share only the     hub, and the near part takes a delay                   least +40 ps after
+               hub. As for the south taps of the fourth    equal to the crossing after the split,                 the tree and hold
+               review, that costs about 33 ps of setup     so the paths diverge only below the chain              slack at least 0 at
+               at SS (5% of about 330 ps on each side)     (about 10 ps at SS).                                   FF on paths across
+               and about 16 ps of hold at FF. Here the                                                            the column, gate
+               paths are core_clk paths of the ingress                                                            enables included;
+               at 943 ps, not ctrl_clk paths at 1,886                                                             hold buffers under
+               ps, so a path with less than 73 ps of                                                              10% of cell area
+               slack before the cut misses the 40 ps
+               margin after the tree. The enable of a
+               far copy that is launched east of the
+               column no longer rests on the copy being
+               clocked first.
+DR-31  low     The chains are stitched by clock leaf,      In each row beside the stack the leaves     S 9        shift paths across      open
+               but nothing keeps the leaves of one         west of the column are stitched before                 the column at most
+               side together. A chain through a row        those east of it, so a chain crosses the               one a chain; hold
+               beside the stack that takes its leaves      column at most once.                                   in scan shift at FF;
+               by position crosses the column at each                                                             scan shift simulation
+               change of side. Each crossing is a shift
+               path from Q to SI between branches that
+               part at the hub, with about 16 ps of OCV
+               at FF and 8 ps of uncertainty against a
+               clock-to-Q and at least 10.4 um of wire,
+               routed like any net across the column.
+=====  ======  ==========================================  ==========================================  =========  ======================  ======
+
+The macro obstructs M1 to M4 up to its edges, while M5 to M7 are left free
+over it. The crossing can therefore be made in a gap only on M2 or M4,
+and over a macro only on M6, the one free horizontal signal layer. Section 9
+of the plan still gives the trunk a rule of double width and spacing, although the third
+review found double width illegal on M4 to M7 and the plan kept wires at the
+minimum width. DR-26 applies the same width table to the crossing wire.
+
+The review also worked the following cases through the change, and they held.
+
+* The first crossing buffer drives the 10.4 um wire and one buffer input,
+  about 3 fF, at about 17 ps of slew at SS as a BUFx4f.
+* The test enable of a copy is constant in each mode, like ``scan_en``, so a
+  far copy adds only one more branch of its net across the column, which
+  settles long before a capture in the 10 ns shift cycle.
+* A gate enable that reaches a far copy round an end gains at most about
+  90 um of buffered wire. It arrives at about 680 ps at SS and is required at
+  about 1,190 ps or later, so setup at the enable still holds.
+* No row fits in a gap, where the 1.0 um halos overlap, but rows run up to
+  the halo on both faces of the column. Both crossing buffers can therefore
+  stand 1.0 um from the macros, and the crossing wire is about 10.4 um long.

@@ -476,10 +476,11 @@ DR-31  low     The chains are stitched by clock leaf,      In each row beside th
 
 The macro obstructs M1 to M4 up to its edges, while M5 to M7 are left free
 over it. The crossing can therefore be made in a gap only on M2 or M4,
-and over a macro only on M6, the one free horizontal signal layer. Section 9
-of the plan still gives the trunk a rule of double width and spacing, although the third
-review found double width illegal on M4 to M7 and the plan kept wires at the
-minimum width. DR-26 applies the same width table to the crossing wire.
+and over a macro only on M6, the one free horizontal signal layer.
+Section 9 of the plan still gives the trunk a rule of double width and
+spacing, although the third review found double width illegal on M4 to M7
+and the plan kept wires at the minimum width. DR-26 applies the same width
+table to the crossing wire.
 
 The review also worked the following cases through the change, and they held.
 

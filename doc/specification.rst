@@ -712,8 +712,8 @@ channel in the middle of the partition column (208.7 um), between the four
 partition clock pins, which stand at the middle of each partition's south edge
 (41.1, 127.9, 214.7 and 301.5 um). It splits there into a balanced tree of two
 levels, with one buffer a level in the channels above and below the split and
-one beside each partition pin. The trunk's nets carry a rule of double width
-and spacing, and they cross the partitions on M7. The top's own sinks hang from
+one beside each partition pin. The trunk's nets carry a rule of double spacing at
+the default width, and they cross the partitions on M7. The top's own sinks hang from
 a hub beside the split, fed from the trunk, and each branch is trimmed by a
 delay chain to the mean partition pin arrival plus the midpoint of the
 partition's own insertion delay, which the partition's slow Liberty view gives.

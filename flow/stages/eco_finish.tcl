@@ -63,6 +63,15 @@ foreach corner $corners {
   read_spef -corner $corner $eco_spef
   dict set spefs $corner $eco_spef
 }
+
+# The port budgets take their reference pin at the mean clock arrival when
+# the SDC is read, so it is read again on the extracted clock nets. Without
+# that the reference came from unwired arrivals, 16 ps later than with the
+# SPEF on the top (R31).
+read_constraints [constraints_file $block]
+dict for {corner path} $spefs {
+  read_spef -corner $corner $path
+}
 report_corners $block 5_eco
 report_shift $block 5_eco $spefs
 lassign [hold_buffer_figures] hold_count hold_area

@@ -32,6 +32,13 @@ check_macros
 write_final_files $block
 set spefs [extract_final $block $corners]
 
+# Port budgets take their reference pin at the mean clock arrival when the
+# SDC is read, so it is read again on the extracted clock nets
+read_constraints [constraints_file $block]
+dict for {corner path} $spefs {
+  read_spef -corner $corner $path
+}
+
 report_parasitic_annotation -report_unannotated > $reports/6_final_annotation.rpt
 
 set wns [report_stage $block 6_final]

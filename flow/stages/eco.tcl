@@ -80,9 +80,12 @@ set eco_margin_ps 5
 # Slew and capacitance first, on the extracted wires, with scan_en freed from
 # its case analysis so that its tree is repaired too: global-route
 # parasitics left scan_en at 0.338 ns on 13 gate-copy pins of the partition
-# (R27) and 70 pins of the top over the limit (R26).
+# (R27) and 70 pins of the top over the limit (R26). The buffers that this
+# repair adds are sized on Steiner estimates, and a routed scan_en branch of
+# R31 read 14% more slew than its estimate (wire5719, 71 SE pins, 328.6 ps
+# at FF against 320), so the margin is 25%.
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 25 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_setup $eco_margin_ps
 repair_hold $eco_margin_ps

@@ -74,9 +74,21 @@ dict for {corner path} $spefs {
 }
 report_corners $block 5_eco
 report_shift $block 5_eco $spefs
+# The electrical reports time the functional mode with scan_en held, so
+# the slew of its tree is counted here with the port free
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -violators > $reports/5_eco_scan_en_electrical.rpt
+set channel [open $reports/5_eco_scan_en_electrical.rpt]
+set limit_pins [regexp -all -line {\(VIOLATED\)$} [read $channel]]
+close $channel
+set_case_analysis 0 [get_ports scan_en]
+if {$limit_pins} {
+  puts "FLOW-WARNING $limit_pins pins over the slew or capacitance limit with scan_en free, see $reports/5_eco_scan_en_electrical.rpt"
+}
 lassign [hold_buffer_figures] hold_count hold_area
 append_summary $block 5_eco [list \
   parasitics           "OpenRCX, 5_eco.spef" \
+  scan_en_limit_pins    $limit_pins \
   route_violations     $violations \
   ndr_spacing_markers  $ndr_markers \
   antenna_nets         $antenna_nets \

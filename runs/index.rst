@@ -118,8 +118,9 @@ not yet answered.
   out.
 - ``make check-lanes`` runs the bench at 32 lanes on a copy of the sources,
   outside the sign-off command. Only 64 lanes is synthesized.
-- The stage-margin check reads the flow's summary reports, and the final one
-  does not say which parasitics it was timed with.
+- The stage-margin check reads the flow's summary reports. The routed stage
+  counts only when its summary names OpenRCX parasitics, which the final
+  stage writes since R30.
 - The top's scan flush of R15 used the partition's routed database of R12
   for its netlist, not its final database, which a later ECO trial
   overwrote.
@@ -130,4 +131,8 @@ not yet answered.
   made longer than global routing, which no layer fit can correct.
 - The flow's electrical reports time the functional mode, in which
   ``scan_en`` is held at 0, so they do not see the enable's slew at the gate
-  copies, which only sign-off reports (R22).
+  copies (R22). Only the ECO stage's finish step counts slew and capacitance
+  with the enable free (``scan_en_limit_pins``, since R30), and it warns
+  without stopping.
+- The ECO stage's count of non-default-rule spacing markers was seen to
+  reject a made-up marker once, by hand, and no repository test repeats it.

@@ -12,7 +12,7 @@ chunk with its CRC32C.
 
 <img src="doc/images/imber_ecr_small.png" alt="imber_ecr after detailed routing" width="480">
 
-The picture shows the top after detailed routing in run R26: the four
+The picture shows the top after detailed routing and the ECO stage in run R31: the four
 partitions in one column with 12 um channels, the ingress and the coefficient
 SRAMs in the west strip, the egress in the east strip and control in the south
 strip, with the clock trunk and the crossing nets on M7 over the partitions.
@@ -23,24 +23,26 @@ It was made by `make readme-image` from `doc/images/imber_ecr_routed.png`.
 **Not signed off, and no release has been made.** Neither level passes
 sign-off yet. Every open item stands in `signoff/pending` with its figure.
 
-- The top was built in R26 on the RTL of R22 (`b82ab94`: the head decode
-  lookup and the egress output register cut for setup) and a new clock tree
-  (gate copies drive their registers, clock leaves split by span and count),
-  on the partition of R20. Its sign-off of the physical and timing checks
-  passes DRC, LVS, routing (0 markers), IR drop (1.67% VDD, 1.65% VSS),
-  power, grid, placement, macros, parasitics and the clock-pin slew. It
-  leaves setup -40.8 ps at SS on 114 endpoints, hold -3.9 ps at FF on 4,
-  port skew 65.1 ps on 1 of 2,143 port registers and signal slew on 70 pins
-  open.
-- The partition's last full sign-off run is R27 (`signoff run --record`):
-  SIGNOFF OPEN with 27 checks passing, setup +11.7 ps at SS, hold +3.3 ps at
-  FF, clock-pin slew, IR drop (0.54% VDD, 0.55% VSS), DRC and LVS among them.
-  Only the slew of `scan_en` at 13 pins (0.338 ns against 0.32) is open. Its
-  layout went through the ECO stage, whose own marker check stopped on 25
-  spacing markers of the clock nets with a non-default rule that sign-off's
-  routing and DRC checks pass; the final stage was run from that database.
-- The ECO stage works on the partition (R23, R27) and runs in its flow. On the top it stops in its setup repair with
-  RSZ-0074, so the top has no ECO.
+- The partition's last full sign-off run is R30 (`part32`, ECO stage of
+  `5248956` on the routed partition of R27): SIGNOFF OPEN with 28 checks
+  passing, setup +11.7 ps at SS, hold +5.3 ps at FF, IR drop 0.55%, DRC,
+  LVS, routing and clock-pin slew among them. Only the slew of `scan_en` at
+  the test enable of two gate copies is open, 0.3227 ns at FF against 0.32.
+  The ECO stage now repairs slew on the extracted wires with `scan_en` free,
+  and reroutes the nets at the markers that its route leaves in a session
+  of its own.
+- The top's last sign-off of its physical and timing checks is R31 (the ECO
+  stage on the routed top of R26, partition of R30's `part31` rebuild):
+  placement, grid, macros, routing (0 markers), LVS, IR drop (1.65%),
+  power, parasitics, hold (+3.7 ps at FF) and signal slew pass. Setup is
+  -24.0 ps at SS on 67 endpoints (the `rebuilt_ready` budget) and the port
+  skew 60.6 ps on `partition_rst_n[1]_reg`; DRC was not run on it.
+- The top's placement (R29: +86.5 ps placed) and its tree (R28: taps cut at
+  the coefficient macro column, which takes `partition_rst_n[1]_reg` to the
+  mean) are committed and were judged up to the tree stage and a trial
+  global route. A top built with both from placement (R32) read +2.6 ps
+  after the tree and 0 router markers; its ECO stage and sign-off had not
+  ended when these figures were taken.
 - The RTL is frozen at `87b5fe0` and has changed since only where section 14
   of the specification lists a reason (R17, R22). The bench, coverage and
   mutants pass on it (R22, R25).
@@ -59,20 +61,20 @@ flow or RTL.
 | Coverage from the bench | 90% lines and branches | top 99.8% and 99.5%, partition 100% | R18 `0147fe0` |
 | Mutants | 26 of 30 (top), 14 of 20 (partition draw) | top 28 of 30 and 19 of 20, partition 28 of 30 and 18 of 20 | R18 `0147fe0` |
 | Port-to-write latency | at most 7 cycles | 6 cycles, asserted in every bench run | R18 `0147fe0` |
-| Cells | partition about 26,000, top about 41,000 | partition 25,512 at synthesis, 30,264 routed; top 43,401 at synthesis, 53,136 routed | R20 `5d9e979`, R26 `a742450` |
+| Cells | partition about 26,000, top about 41,000 | partition 25,511 at synthesis, 31,473 routed; top 43,401 at synthesis, 53,386 routed | R30, R31 |
 | Outline | partition at most 15,300 um2, top at most 104,700 um2 | 15,286.8 um2 and 104,654.0 um2 | R20, R19 |
-| Setup WNS at SS, placed | +85 ps | partition +85.5 ps; top +63.3 ps | R27 `b81ad7a`, R26 `a742450` |
-| Setup WNS at SS, after the tree | +40 ps | partition +42.2 ps; top -1.4 ps | R27, R26 |
-| Setup WNS at SS, routed and extracted | 0 | partition +11.7 ps (sign-off of R27); top -40.8 ps (sign-off of R26) | R27 `d51946e`, R26 `a742450` |
-| Hold, every corner | 0 | partition +3.3 ps at FF; top -3.9 ps at FF (sign-off) | R27, R26 |
-| Insertion delay | 595 ps to every sink, skew 100 ps, partition 250 ps | partition 237.6 ps, 125 ps spread; top flat 459.1 ps with 130.8 ps of skew (`check-insertion`, partition of R12) | R20, R19 |
+| Setup WNS at SS, placed | +85 ps | partition +85.5 ps; top +86.5 ps (trial on R26's global placement) | R27 `b81ad7a`, R29 `020757c` |
+| Setup WNS at SS, after the tree | +40 ps | partition +42.2 ps; top +11.7 ps (R29 trial), +2.6 ps with the R28 tree (R32) | R27, R29, R32 `8178fe0` |
+| Setup WNS at SS, routed and extracted | 0 | partition +11.7 ps (sign-off); top -24.0 ps (sign-off, after the ECO stage) | R30 `5248956`, R31 `6d22a12` |
+| Hold, every corner | 0 | partition +5.3 ps at FF; top +3.7 ps at FF (sign-off) | R30, R31 |
+| Insertion delay | 595 ps to every sink, skew 100 ps, partition 250 ps | flat 427.9 ps with 111.6 ps of skew at SS; partition 253.3 ps at SS (`check-insertion`, top of R31 with the partition of R30's `part31`) | R31, R30 |
 | Clock-pin slew at TT | 60 ps | both levels pass | R27, R26 |
 | SLVT share | at most 35% of cells | partition 3.8%, top 7.3% | R20, R26 |
 | Hold buffers | under 10% of cell area | partition 4.92%, top 2.9% (259.2 um2) | R20, R26 |
-| Static IR drop | partition 1.0%, top 2.0%, sum 3% | partition 0.55% VSS, 0.54% VDD; top 1.65% VSS, 1.67% VDD | R27, R26 |
+| Static IR drop | partition 1.0%, top 2.0%, sum 3% | partition 0.55%; top 1.65% (worst rail, sign-off) | R30, R31 |
 | Estimated against extracted slack | 30 ps on 1,000 endpoints, mean 10 ps | partition 27 outside, mean -2.9 ps; top 89 outside, mean +7.8 ps | R20, R19 |
-| DRC, LVS, routing | clean | partition clean; top clean, 0 router markers | R20, R26 |
-| Sign-off | SIGNOFF PASS | partition SIGNOFF OPEN (electrical); top SIGNOFF FAIL (R26 physical and timing checks: slack, clocks, electrical) | R27, R26 |
+| DRC, LVS, routing | clean | partition clean (R30); top LVS and routing clean, 0 router markers (R31), DRC clean on R26 and not run on R31 | R30, R31, R26 |
+| Sign-off | SIGNOFF PASS | partition SIGNOFF OPEN (electrical, 2 pins); top SIGNOFF FAIL (R31 physical and timing checks: slack, clocks; electrical fails only on its stale pending row) | R30, R31 |
 
 ## Repository
 

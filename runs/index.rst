@@ -41,7 +41,7 @@ R26  imber_ecr          sign-off (part)   -40.8     -1,185    -3.9    0         
 R27  rebuild_partition  sign-off, record  +11.7     0         +3.3    0         0    31,365         4,484       r27_partition_leaves
 R28  imber_ecr          clock tree        +7.3      0         +9.9    --        --   52,111         8,817       r28_top_port_skew
 R29  imber_ecr          clock tree        +11.7     0         +9.9    --        --   51,809         8,794       r29_top_margins
-R30  rebuild_partition  sign-off (full)   +11.7     0         +5.3    0         0    31,473         4,507       r30_partition_eco
+R30  rebuild_partition  sign-off, record  +11.8     0         +4.3    0         0    31,480         4,509       r30_partition_eco
 R31  imber_ecr          sign-off (part)   -24.0     -371      +3.7    0         --   53,386         8,968       r31_top_eco
 ===  =================  ================  ========  ========  ======  ========  ===  =============  ==========  =============================
 
@@ -89,8 +89,9 @@ a second setup pass. It met the placed margin (+86.5 ps) and read +11.7 ps
 after the tree, where the port registers are clocked ahead of the mean. R30
 repaired slew on the partition's extracted wires with ``scan_en`` free, and
 rerouted the nets at the markers that the ECO route left in a session of its
-own. The partition read SIGNOFF OPEN with only two scan-enable pins of gate
-copies over the slew limit, by 2.7 ps at FF. R31 took the routed top of R26
+own. One pass left two scan-enable pins of gate copies over the slew limit,
+by 2.7 ps at FF, and a second pass of the stage on its result took the
+partition to SIGNOFF PASS, its first, recorded with ``--record``. R31 took the routed top of R26
 through the ECO stage: signal slew and hold passed, and setup went from
 -40.8 to -24.0 ps at SS. Its DRC was not run.
 

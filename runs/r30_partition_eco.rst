@@ -75,16 +75,45 @@ gate copies of ``u_beat_gate`` just over the limit::
       u_beat_gate.u_icg_clone32/SE 0.3216 ns (at most 0.32)
 
 The finish step's own count with ``scan_en`` free warned of the same two
-pins (322.7 and 321.6 ps). A second pass of the stage on the saved database
-(``part33``) was started and is not part of this record.
+pins (322.7 and 321.6 ps).
 
-The flow's own extraction read -4.7 ps of setup at SS in ``part31``,
+4. Second pass
+==============
+
+The stage was run a second time on ``part32``'s result (``part33``): its
+``5_eco.odb`` was copied as ``5_route.odb`` into a new build folder and the
+three sessions of the stage, the final stage, the GDS and the views were run
+on it with the same flow. The repair found 12 slew violations and added 7
+buffers (7 cells, 14 nets), the route ended with 0 markers, and the finish
+step counted no pin over a limit with ``scan_en`` free. Sign-off passed
+every check but ``electrical``, which failed only because its pending row
+had nothing left to cover. With the row removed, ``signoff run
+signoff/rebuild_partition.toml -j 8 --record`` passed::
+
+    SIGNOFF PASS rebuild_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are given in the following table.
+
+=============================  ======================
+Figure                         part33
+=============================  ======================
+setup, SS (sign-off)           +11.8 ps
+hold, FF (sign-off)            +4.3 ps
+signal slew                    passes
+flow's final stage, setup SS   +11.4 ps
+=============================  ======================
+
+``make`` runs the stage once. The second pass was started by hand as
+above, and the flow does not yet repeat the stage by itself.
+
+In every rebuild the flow's own extraction had read -4.7 ps of setup at SS
+after the ECO route (``part31``),
 against +12.4 ps in sign-off. Its input budgets took their
 reference register at the mean clock arrival while the SDC was read without
 parasitics. The final stage now reads the SDC again after the SPEF (R31),
 and read +11.2 ps in ``part32`` against sign-off's +11.7 ps.
 
-4. Not checked
+5. Not checked
 ==============
 
 - The made-up marker test of ``ndr_spacing_markers`` was run once by hand;

@@ -16,15 +16,15 @@ imber_ecr,timed_endpoints,53306
 imber_ecr,wire_length_um,955895
 rebuild_partition,bench_lanes,64
 rebuild_partition,bench_stripe_cycles,640
-rebuild_partition,cell_area_um2,4484.37
+rebuild_partition,cell_area_um2,4508.7
 rebuild_partition,core_area_um2,15096.7
 rebuild_partition,die_area_um2,15286.8
 rebuild_partition,excepted_endpoints,0
 rebuild_partition,exceptions,2
-rebuild_partition,hold_slack_ns,0.003323
+rebuild_partition,hold_slack_ns,0.004328
 rebuild_partition,period_ns,0.943
-rebuild_partition,power_mw,171.372
-rebuild_partition,setup_slack_ns,0.011654
+rebuild_partition,power_mw,171.377
+rebuild_partition,setup_slack_ns,0.011798
 rebuild_partition,synth_cells,25511
 rebuild_partition,timed_endpoints,20016
-rebuild_partition,wire_length_um,272508
+rebuild_partition,wire_length_um,271037

@@ -20,17 +20,17 @@ It was made by `make readme-image` from `doc/images/imber_ecr_routed.png`.
 
 ## Status
 
-**Not signed off, and no release has been made.** Neither level passes
-sign-off yet. Every open item stands in `signoff/pending` with its figure.
+**The partition is signed off; the top is not, and no release has been made.**
+Every open item stands in `signoff/pending` with its figure.
 
-- The partition's last full sign-off run is R30 (`part32`, ECO stage of
-  `5248956` on the routed partition of R27): SIGNOFF OPEN with 28 checks
-  passing, setup +11.7 ps at SS, hold +5.3 ps at FF, IR drop 0.55%, DRC,
-  LVS, routing and clock-pin slew among them. Only the slew of `scan_en` at
-  the test enable of two gate copies is open, 0.3227 ns at FF against 0.32.
-  The ECO stage now repairs slew on the extracted wires with `scan_en` free,
-  and reroutes the nets at the markers that its route leaves in a session
-  of its own.
+- **The partition `rebuild_partition` is signed off: SIGNOFF PASS** (R30,
+  `signoff run --record`, 28 checks passing). Setup is +11.8 ps at SS, hold
+  +4.3 ps at FF, IR drop 0.55%, and DRC, LVS, routing, clock-pin and signal
+  slew, bench, coverage, mutants and equivalence pass. Its layout is the
+  routed partition of R27 after two passes of the ECO stage of `5248956`.
+  `make` runs that stage once; the second pass was started by hand by
+  copying the first pass's `5_eco.odb` to `5_route.odb` in a new build
+  folder (run record R30).
 - The top's last sign-off of its physical and timing checks is R31 (the ECO
   stage on the routed top of R26, partition of R30's `part31` rebuild):
   placement, grid, macros, routing (0 markers), LVS, IR drop (1.65%),
@@ -61,12 +61,12 @@ flow or RTL.
 | Coverage from the bench | 90% lines and branches | top 99.8% and 99.5%, partition 100% | R18 `0147fe0` |
 | Mutants | 26 of 30 (top), 14 of 20 (partition draw) | top 28 of 30 and 19 of 20, partition 28 of 30 and 18 of 20 | R18 `0147fe0` |
 | Port-to-write latency | at most 7 cycles | 6 cycles, asserted in every bench run | R18 `0147fe0` |
-| Cells | partition about 26,000, top about 41,000 | partition 25,511 at synthesis, 31,473 routed; top 43,401 at synthesis, 53,386 routed | R30, R31 |
+| Cells | partition about 26,000, top about 41,000 | partition 25,511 at synthesis, 31,480 routed; top 43,401 at synthesis, 53,386 routed | R30, R31 |
 | Outline | partition at most 15,300 um2, top at most 104,700 um2 | 15,286.8 um2 and 104,654.0 um2 | R20, R19 |
 | Setup WNS at SS, placed | +85 ps | partition +85.5 ps; top +86.5 ps (trial on R26's global placement) | R27 `b81ad7a`, R29 `020757c` |
 | Setup WNS at SS, after the tree | +40 ps | partition +42.2 ps; top +11.7 ps (R29 trial), +2.6 ps with the R28 tree (R32) | R27, R29, R32 `8178fe0` |
-| Setup WNS at SS, routed and extracted | 0 | partition +11.7 ps (sign-off); top -24.0 ps (sign-off, after the ECO stage) | R30 `5248956`, R31 `6d22a12` |
-| Hold, every corner | 0 | partition +5.3 ps at FF; top +3.7 ps at FF (sign-off) | R30, R31 |
+| Setup WNS at SS, routed and extracted | 0 | partition +11.8 ps (sign-off); top -24.0 ps (sign-off, after the ECO stage) | R30 `5248956`, R31 `6d22a12` |
+| Hold, every corner | 0 | partition +4.3 ps at FF; top +3.7 ps at FF (sign-off) | R30, R31 |
 | Insertion delay | 595 ps to every sink, skew 100 ps, partition 250 ps | flat 427.9 ps with 111.6 ps of skew at SS; partition 253.3 ps at SS (`check-insertion`, top of R31 with the partition of R30's `part31`) | R31, R30 |
 | Clock-pin slew at TT | 60 ps | both levels pass | R27, R26 |
 | SLVT share | at most 35% of cells | partition 3.8%, top 7.3% | R20, R26 |
@@ -74,7 +74,7 @@ flow or RTL.
 | Static IR drop | partition 1.0%, top 2.0%, sum 3% | partition 0.55%; top 1.65% (worst rail, sign-off) | R30, R31 |
 | Estimated against extracted slack | 30 ps on 1,000 endpoints, mean 10 ps | partition 27 outside, mean -2.9 ps; top 89 outside, mean +7.8 ps | R20, R19 |
 | DRC, LVS, routing | clean | partition clean (R30); top LVS and routing clean, 0 router markers (R31), DRC clean on R26 and not run on R31 | R30, R31, R26 |
-| Sign-off | SIGNOFF PASS | partition SIGNOFF OPEN (electrical, 2 pins); top SIGNOFF FAIL (R31 physical and timing checks: slack, clocks; electrical fails only on its stale pending row) | R30, R31 |
+| Sign-off | SIGNOFF PASS | partition **SIGNOFF PASS**; top SIGNOFF FAIL (R31 physical and timing checks: slack, clocks; electrical fails only on its stale pending row) | R30, R31 |
 
 ## Repository
 

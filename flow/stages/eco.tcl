@@ -75,6 +75,80 @@ dict for {corner path} $spefs {
 # Repair
 # ------------------------------------------------------------------------------
 
+# A block may split the nets whose load pins still read over the slew limit
+# on the extracted wires (repair(eco_split_buffer) names the buffer).
+# repair_design buffers a net on its Steiner estimate, which can take a
+# long routed net for one within the limit: on R32, in_data[1989]_reg/D read 0.334 ns at SS on the
+# SPEF of each of three passes, the far end of 121 um of wire from the
+# BUFx16f wire16443, already the largest buffer. Each such net gets one
+# buffer at the midpoint between its driver and its farthest slow pin, which
+# drives every load farther from the driver than that point. In an own
+# session on R32's third pass this took the pin to 43 ps on the estimate.
+# The report of the pins goes to the reports folder, and a violation line
+# that cannot be read fails the stage. Returns the number of buffers.
+proc split_slow_wires {report cell} {
+  report_check_types -max_slew -violators > $report
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set nets [dict create]
+  foreach line [split $text "\n"] {
+    if {[string first (VIOLATED) $line] < 0} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> name]} {
+      flow_fail "unread line in $report: $line"
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      flow_fail "slew report names no pin: $name"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq "" || ![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$net getSigType] ne "SIGNAL" || [net_driver $net] eq ""} {
+      continue
+    }
+    dict lappend nets [$net getName] $iterm
+  }
+  set count 0
+  dict for {net_name slow} $nets {
+    set net    [[ord::get_db_block] findNet $net_name]
+    lassign [clock_centre [net_driver $net]] dx dy
+    set far    {}
+    set far_d  -1
+    foreach iterm $slow {
+      lassign [clock_centre $iterm] x y
+      set d [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$d > $far_d} {
+        set far_d $d
+        set far [list $x $y]
+      }
+    }
+    set mx [expr {($dx + [lindex $far 0]) / 2.0}]
+    set my [expr {($dy + [lindex $far 1]) / 2.0}]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [clock_centre $iterm] x y
+      if {abs($x - $dx) + abs($y - $dy) > $far_d / 2.0} {
+        lappend loads [sta::find_pin [clock_pin_name $iterm]]
+      }
+    }
+    set driver [sta::find_pin [clock_pin_name [net_driver $net]]]
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects $driver] -load_pins $loads \
+      -location [list $mx $my] -buffer_name slew_split$count
+    puts [format "FLOW split %s at %.1f %.1f: %d slow pins, %d loads behind the buffer, %.1f um to the farthest" \
+      $net_name $mx $my [llength $slow] [llength $loads] $far_d]
+    incr count
+  }
+  return $count
+}
+
 # The incremental global route of the changed nets takes the layers and
 # capacities of the first global route. Its router starts before the repair
 # so that it sees every change.
@@ -115,6 +189,10 @@ if {$setup_first} {
   dict for {corner path} $spefs {
     read_spef -corner $corner $path
   }
+}
+set split_nets 0
+if {[info exists repair(eco_split_buffer)]} {
+  set split_nets [split_slow_wires $reports/5_eco_split_slew.rpt $repair(eco_split_buffer)]
 }
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 25 -cap_margin 10
@@ -202,4 +280,5 @@ save_stage $block 5_eco
 append_summary $block 5_eco [list \
   eco_source           $source \
   eco_cells            $changed_cells \
+  eco_split_nets       $split_nets \
   eco_nets             [dict size $touched]]

@@ -294,6 +294,71 @@ lassign [clock_fix_wide_leaves 30.0 16 $tech(clock_buffers) leaf_split] leaf_mov
 puts "FLOW-CLOCK $leaf_moved leaf buffers moved to their registers, $leaf_copies copies added for wide leaves"
 
 # ------------------------------------------------------------------------------
+# Partition pins
+# ------------------------------------------------------------------------------
+
+# The level-2 buffers of the trunk stand in the channel between the two
+# partitions of a pair, so one leaf of each pair is a partition's height
+# further from its level-2 buffer than the other. After the tree the far
+# pins read 212 ps at SS and the near ones 196.7 ps (R33), and routed the
+# pins spread from 191.9 to 218.3 ps (R32, check-insertion). That spread
+# adds to the partitions' own 90.3 ps between their earliest and latest
+# sinks, and the flat skew was 115.3 ps against 100. Each pin more than
+# trim_within ps before the latest gets one or two delay buffers ahead of
+# its leaf buffer, the last of them a trim cell, whichever brings it
+# nearest the latest pin.
+set trim_cells   {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+set trim_within  2.0
+
+# Delay buffers ahead of a tap's feed, all of the delay cell but the last
+proc trim_chain {name tap count cell delay_cell} {
+  set tap [clock_tap_delays $name $tap $count $delay_cell]
+  set delays [dict get $tap delays]
+  foreach delay $delays {
+    $delay swapMaster [[ord::get_db] findMaster $delay_cell]
+  }
+  if {[llength $delays]} {
+    [lindex $delays end] swapMaster [[ord::get_db] findMaster $cell]
+  }
+  return $tap
+}
+
+set_propagated_clock [all_clocks]
+global_connect
+detailed_placement
+estimate_parasitics -placement
+set pin_leaves  [lrange $trunk end-3 end]
+set pin_latest  [tcl::mathfunc::max {*}[clock_arrivals $partition_leaves $scene]]
+foreach iterm $partition_leaves leaf $pin_leaves {
+  set name    [[$iterm getInst] getName]_pin
+  set tap     [dict create wire [list $leaf] delays {} from [clock_centre $leaf]]
+  set before  [lindex [clock_arrivals [list $iterm] $scene] 0]
+  if {$pin_latest - $before <= $trim_within} {
+    puts [format "FLOW-CLOCK %-28s %6.1f ps at the pin, within %.1f ps of the latest" \
+      [[$iterm getInst] getName] $before $trim_within]
+    continue
+  }
+  set choices [list [list [expr {$pin_latest - $before}] 0 $delay_cell]]
+  foreach trial {1 2} {
+    foreach cell $trim_cells {
+      set tap [trim_chain $name $tap $trial $cell $delay_cell]
+      estimate_parasitics -placement
+      set arrival [lindex [clock_arrivals [list $iterm] $scene] 0]
+      lappend choices [list [expr {abs($pin_latest - $arrival)}] $trial $cell]
+    }
+  }
+  lassign [lindex [lsort -real -index 0 $choices] 0] error trial cell
+  set tap [trim_chain $name $tap $trial $cell $delay_cell]
+  lappend trunk {*}[dict get $tap delays]
+  estimate_parasitics -placement
+  puts [format "FLOW-CLOCK %-28s %6.1f ps at the pin, %d delays, last %s, %+.1f ps from the latest %.1f ps" \
+    [[$iterm getInst] getName] $before $trial $cell \
+    [expr {[lindex [clock_arrivals [list $iterm] $scene] 0] - $pin_latest}] $pin_latest]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # Balance
 # ------------------------------------------------------------------------------
 
@@ -319,8 +384,6 @@ set taps   [clock_balance $taps $target $scene $delay_cell 6]
 # late (R33). A second pass on fresh parasitics trims any tap still more
 # than 2 ps off, but where the last buffer is an x6f already it can take
 # little delay out, and in R33 it changed 3 taps.
-set trim_cells   {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
-set trim_within  2.0
 
 # Useful skew: the gate taps of the egress are trimmed 10 ps after the
 # target. Their registers capture rebuilt_ready on its 470 ps budget and the
@@ -330,18 +393,6 @@ set trim_within  2.0
 set skew_taps    {core_clk_east0_gates core_clk_east1_gates core_clk_east2_gates core_clk_east3_gates core_clk_south3_gates}
 set skew_ps      10.0
 set parents      [lsort -unique [lmap {name tap} $taps {dict get $tap parent}]]
-
-proc trim_chain {name tap count cell delay_cell} {
-  set tap [clock_tap_delays $name $tap $count $delay_cell]
-  set delays [dict get $tap delays]
-  foreach delay $delays {
-    $delay swapMaster [[ord::get_db] findMaster $delay_cell]
-  }
-  if {[llength $delays]} {
-    [lindex $delays end] swapMaster [[ord::get_db] findMaster $cell]
-  }
-  return $tap
-}
 
 foreach trim_pass {0 1} {
   set target_ps  [{*}$target]

@@ -126,6 +126,12 @@ set repair(reference_on_parasitics) 1
 # select 60 ps better than its routed wires (R32)
 set repair(eco_setup_first)    1
 
+# The ECO stage splits each net whose load pins still read over the slew
+# limit on the extracted wires with one such buffer at its midpoint, since
+# repair_design judged R32's in_data[1989]_reg/D net on a Steiner estimate
+# within the limit, and three passes left it at 0.334 ns (eco.tcl)
+set repair(eco_split_buffer)   BUFx6f_ASAP7_75t_R
+
 # ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------

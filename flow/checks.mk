@@ -76,12 +76,15 @@ check-insertion:
 	done; \
 	[ $$failed = 0 ]
 
-# A 1 ps limit on the partition's share must fail
+# A 1 ps limit on the partition's share must fail, alone and in the flat tree
 check-insertion-bad:
 	@mkdir -p $(CHECK_DIR)/bad; corner=slow; \
 	! env $(timing_inputs) LEVEL=partition LATENCY_LIMIT_PS=1 REPORT_DIR=$(CHECK_DIR)/bad/insertion_delay \
 	  $(STA) scripts/insertion_delay.tcl > $(CHECK_DIR)/bad/insertion_delay.log 2>&1
 	grep -q "^FAIL  insertion_delay partition core_clk slow .*(limit 1 ps)" $(CHECK_DIR)/bad/insertion_delay.log
+	@corner=slow; ! env $(timing_inputs) LEVEL=flat PARTITION_SHARE_PS=1 REPORT_DIR=$(CHECK_DIR)/bad/insertion_delay_flat \
+	  $(STA) scripts/insertion_delay.tcl > $(CHECK_DIR)/bad/insertion_delay_flat.log 2>&1
+	grep -q "^FAIL  insertion_delay partition_in_flat u_partition0 slow .*(limit 1 ps)" $(CHECK_DIR)/bad/insertion_delay_flat.log
 
 # ------------------------------------------------------------------------------
 # Estimated against extracted slack

@@ -13,6 +13,7 @@ file mkdir $report_dir
 # share from the port to the partition clock pins
 set latency_limit_ps [setting LATENCY_LIMIT_PS [dict get {flat 595 partition 250 top 300} $level]]
 set skew_limit_ps    [setting SKEW_LIMIT_PS 100]
+set share_limit_ps   [setting PARTITION_SHARE_PS 250]
 
 proc clock_of {pin} {
   set names {}
@@ -118,6 +119,40 @@ foreach clock [lsort -unique [lmap row $rows {lindex $row 0}]] {
         puts [format "  %-10s %6d sinks, late latency %.1f to %.1f ps" $part [llength $group] \
           [tcl::mathfunc::min {*}$late_values] [tcl::mathfunc::max {*}$late_values]]
       }
+    }
+  }
+
+  # The partition's share in the flat tree: from each copy's clock pin, as
+  # the top drives it, to the copy's latest sink. The partition level below
+  # times the partition alone, its clock port driven by the SDC's BUFx4
+  # input driver, where the top drives each pin from a BUFx16f 3 um away.
+  if {$level eq "flat" && $clock eq "core_clk"} {
+    foreach copy $copies {
+      # A hierarchical pin holds no arrival, so the top's driver of the pin
+      # stands for it, which counts the 3 um wire to the pin in the share
+      set drivers {}
+      foreach pin [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $copy/core_clk]] \
+        -filter "direction == output"] {
+        if {![get_property [get_cells -of_objects $pin] is_hierarchical]} {
+          lappend drivers $pin
+        }
+      }
+      if {[llength $drivers] != 1} {
+        stop "insertion_delay partition_in_flat $corner" "[llength $drivers] drivers of $copy/core_clk"
+      }
+      set pin_late [get_property $drivers arrival_max_rise]
+      if {![string is double -strict $pin_late] || abs($pin_late) > 1e6} {
+        stop "insertion_delay partition_in_flat $corner" "no arrival at [get_full_name $drivers]"
+      }
+      set group [lsearch -all -inline -glob -index 1 $own $copy/*]
+      if {![llength $group]} {
+        stop "insertion_delay partition_in_flat $corner" "no sinks in $copy"
+      }
+      set last [lindex $group 0]
+      set share [expr {[lindex $last 2] - $pin_late}]
+      verdict [expr {$share <= $share_limit_ps}] "insertion_delay partition_in_flat $copy $corner" \
+        [format "%.1f ps from %s (%.1f ps) to %s (limit %.0f ps)" $share [get_full_name $drivers] $pin_late [lindex $last 1] \
+        $share_limit_ps]
     }
   }
 

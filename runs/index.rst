@@ -48,13 +48,16 @@ R33  imber_ecr          global route      -19.9     -210      +4.7    0         
 R34  rebuild_partition  ECO (trial)       --        --        --      --        --   --             --          r34_eco_neighbours
 R35  rebuild_partition  sign-off (clean)  +11.8     0         +4.3    0         0    31,480         4,509       r35_clean_partition
 R36  imber_ecr          grid trial        --        --        --      --        --   --             --          r36_top_grid
+R37  imber_ecr          global route      +26.7     0         +8.7    118 (+)   --   52,935         8,981       r37_top_grid_route
+R38  rebuild_partition  sign-off (clean)  +11.8     0         +4.3    0         0    31,480         4,509       r38_clean_partition_split
 ===  =================  ================  ========  ========  ======  ========  ===  =============  ==========  =============================
 
 (*) from a trial global route of the top after placement, made on a scratch
 copy of the flow, not by the committed flow. (**) including the 16 macros; its
 slack is not reported at synthesis. (***) at synthesis. (****) at placement,
-before the tree. Area is the area of standard cells, without macros and
-partitions.
+before the tree. (+) after three extra iterations in an own session; R37's
+stage did not converge and was stopped, and its slack is that after the tree.
+Area is the area of standard cells, without macros and partitions.
 
 The partition has been routed, streamed to GDS and through full sign-off
 runs (R12, R13). The top has its clock tree, is routed and extracted, has
@@ -124,7 +127,14 @@ current on the pins (``make check-top-grid``), and the one-node figure from
 the position of the M7 straps over the pins' end stubs. R35 ran ``make
 signoff`` from a clean checkout at 8 threads. It rebuilt the signed-off
 partition with the same netlist, DEF, LEF and Liberty views, started the
-second ECO pass by itself, and read SIGNOFF PASS with 29 checks.
+second ECO pass by itself, and read SIGNOFF PASS with 29 checks. R37 built
+the top on the R36 grid with the four partition clock pins balanced: placed
+at +80.6 ps and +26.7 ps after the tree, its global route did not converge,
+because the grid halves the M7 tracks over the partitions' east edges where
+the full east strip's vertical nets jog onto M7 (overflow 28 on R32's
+placement and grid, 71 with the R36 grid, 118 with R37's placement). R38
+repeated R35 from a clean checkout at ``a446d0f``, whose ECO stage can split
+slow wires: the same partition and SIGNOFF PASS with 29 checks.
 
 2. Known weaknesses of the checks
 =================================
@@ -183,3 +193,14 @@ not yet answered.
   without stopping.
 - The ECO stage's count of non-default-rule spacing markers was seen to
   reject a made-up marker once, by hand, and no repository test repeats it.
+- The ECO stage's split of slow wires (``repair(eco_split_buffer)``) was
+  judged only on the Steiner estimate of an own session on R32's third pass
+  (43 ps at the pin); no routed and extracted top has run it (R37).
+- The tree stage balances the four partition clock pins on placement
+  estimates. R32's routed pins spread 8 ps more than its estimate between
+  two pins that the estimate read alike, and no routed top has the balance
+  yet (R37).
+- The partition's share in the flat tree (``check-insertion``, level flat)
+  takes the arrival at the top's driver of each partition clock pin for the
+  pin's, since a hierarchical pin holds none, so the 3 um of wire to the pin
+  count in the share.

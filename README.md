@@ -30,7 +30,8 @@ Every open item stands in `signoff/pending` with its figure.
   routed partition of R27 after two passes of the ECO stage. `make signoff`
   from a clean checkout at `dbee5fa` (R35) rebuilt it with the same netlist,
   DEF and views, ran the second ECO pass by itself (`ECO_PASSES`), and
-  signed it off again: SIGNOFF PASS, 29 checks.
+  signed it off again: SIGNOFF PASS, 29 checks. R38 did the same from a
+  clean checkout at `a446d0f`, with the same netlist, DEF and views.
 - The top's last sign-off of its physical and timing checks is R32 (the top
   rebuilt with the placement of R29 and the tree of R28, three ECO passes, on
   the views and GDS of the signed-off partition). Setup and hold pass at every
@@ -50,15 +51,24 @@ Every open item stands in `signoff/pending` with its figure.
   at 1.04 um, M7 at 2.7 um over the partitions). In own sessions on R32's
   database it reads 9.45 mV with each partition's current on its pins
   (`make check-top-grid`) and 13.1 mV with the sign-off's one node a
-  partition, against 14 mV. No layout has yet been built or signed off with it.
-- The top's tree of R33 reads +40.4 ps after the tree (+30.5 ps with the
-  budgets' reference pin taken on the stage's parasitics, which the flow now
-  does for the top). It has not been routed.
+  partition, against 14 mV.
+- **The current flow does not route the top (R37).** Built on the R36 grid,
+  the top's global route did not converge and was stopped. The grid halves
+  the M7 tracks over the partitions' east edges, where the full east strip's
+  vertical nets jog onto M7: overflow 28 on R32's placement and grid, 71 on
+  R32's placement with the R36 grid, 118 on R37's own placement. A narrower
+  M7 over the partitions (T8) is being tried from the floorplan.
+- The top's tree stage now also balances the four partition clock pins,
+  whose routed arrivals spread from 191.9 to 218.3 ps in R32 and made most
+  of the flat skew (R37: +0.7 and +0.8 ps from the latest pin after the
+  tree). On R37's placement (+80.6 ps) the stage reads +26.7 ps, against
+  +32.9 ps without the balance and the +40 ps margin.
 - The RTL is frozen at `87b5fe0` and has changed since only where section 14
   of the specification lists a reason (R17, R22). The bench, coverage and
   mutants pass on it (R22, R25).
-- `make signoff` from a clean checkout has passed the partition (R35) but
-  has not yet built the top to the end.
+- `make signoff` from a clean checkout has passed the partition (R35, R38)
+  but has not yet built the top to the end: R38's top part was stopped at
+  its global route (R37).
 
 ## Targets and measured results
 
@@ -75,18 +85,18 @@ flow or RTL.
 | Port-to-write latency | at most 7 cycles | 6 cycles, asserted in every bench run | R18 `0147fe0` |
 | Cells | partition about 26,000, top about 41,000 | partition 25,511 at synthesis, 31,480 routed; top 43,401 at synthesis, 53,632 routed | R30, R32 |
 | Outline | partition at most 15,300 um2, top at most 104,700 um2 | 15,286.8 um2 and 104,654.0 um2 | R20, R19 |
-| Setup WNS at SS, placed | +85 ps | partition +85.5 ps; top +85.9 ps | R27 `b81ad7a`, R32 `8178fe0` |
-| Setup WNS at SS, after the tree | +40 ps | partition +42.2 ps; top +2.6 ps (R32), +40.4 ps with the tree of R33 on R32's placement, +30.5 ps with the budgets' reference pin taken on the stage's parasitics | R27, R32, R33 `8f40a08` |
+| Setup WNS at SS, placed | +85 ps | partition +85.5 ps; top +85.9 ps (R32), +80.6 ps on the current flow (R37) | R27 `b81ad7a`, R32 `8178fe0`, R37 `a446d0f` |
+| Setup WNS at SS, after the tree | +40 ps | partition +42.2 ps; top +2.6 ps (R32), +40.4 ps with the tree of R33 on R32's placement, +30.5 ps with the budgets' reference pin taken on the stage's parasitics; +26.7 ps on the current flow | R27, R32, R33 `8f40a08`, R37 `a446d0f` |
 | Setup WNS at SS, routed and extracted | 0 | partition +11.8 ps (sign-off); top +5.3 ps (sign-off, after three ECO passes); flat +0.1 ps (`check-timing-flat`) | R30 `5248956`, R32 `2db7896` |
 | Hold, every corner | 0 | partition +4.3 ps at FF; top +5.3 ps at FF (sign-off) | R30, R32 |
-| Insertion delay | 595 ps to every sink, skew 100 ps, partition 250 ps | flat 445.3 ps with 115.3 ps of skew at SS; partition 253.2 ps at SS (`check-insertion`, top of R32 with the partition of R30) | R32, R30 |
+| Insertion delay | 595 ps to every sink, skew 100 ps, partition 250 ps | flat 445.3 ps with 115.3 ps of skew at SS; partition 229.2 to 229.7 ps in the flat tree, 253.2 ps alone with the SDC's input driver on its clock port (`check-insertion`, top of R32 with the partition of R30) | R32, R30 |
 | Clock-pin slew at TT | 60 ps | both levels pass | R30, R32 |
 | SLVT share | at most 35% of cells | partition 3.8%, top 7.0% (flow's count) | R20, R32 |
 | Hold buffers | under 10% of cell area | partition 4.92%, top 2.7% (241.0 um2, flow's count) | R20, R32 |
 | Static IR drop | partition 1.0%, top 2.0%, sum 3% | partition 0.55%; top 5.03% (worst rail, sign-off, each partition at its run's 171.4 mW) | R30, R32 |
 | Estimated against extracted slack | 30 ps on 1,000 endpoints, mean 10 ps | partition 27 outside, mean -2.9 ps; top 65 outside, mean +10.8 ps | R20, R32 |
-| DRC, LVS, routing | clean | partition clean; top clean, 0 router markers | R30, R32 |
-| Sign-off | SIGNOFF PASS | partition **SIGNOFF PASS** (R30, and from a clean `make signoff` in R35); top not signed off (R32 physical and timing checks: electrical, one pin, and IR drop open; slack, clocks, levels, DRC pass) | R30, R32 |
+| DRC, LVS, routing | clean | partition clean; top clean, 0 router markers on R32's grid; the current flow's global route does not converge (R37) | R30, R32, R37 |
+| Sign-off | SIGNOFF PASS | partition **SIGNOFF PASS** (R30, and from a clean `make signoff` in R35 and R38); top not signed off (R32 physical and timing checks: electrical, one pin, and IR drop open; slack, clocks, levels, DRC pass) | R30, R32 |
 
 ## Repository
 

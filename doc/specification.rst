@@ -712,7 +712,13 @@ channel in the middle of the partition column (208.7 um), between the four
 partition clock pins, which stand at the middle of each partition's south edge
 (41.1, 127.9, 214.7 and 301.5 um). It splits there into a balanced tree of two
 levels, with one buffer a level in the channels above and below the split and
-one beside each partition pin. The trunk's nets carry a rule of double spacing at
+one beside each partition pin. The pin of the lower partition of each pair
+lies a partition's height from its level-1 buffer and the upper pin 6 um from
+it, so the upper pins were clocked 15 ps earlier after the tree and up to
+26 ps earlier when routed (R32). Each pin more than 2 ps before the latest
+therefore gets one or two delay buffers ahead of its leaf buffer, the last
+of a drive from x2 to x6f, whichever brings it nearest the latest pin (R37).
+The trunk's nets carry a rule of double spacing at
 the default width, and they cross the partitions on M7. The top's own sinks hang from
 a hub beside the split, fed from the trunk, and each branch is trimmed by a
 delay chain to the mean partition pin arrival plus the midpoint of the

@@ -495,3 +495,146 @@ The review also worked the following cases through the change, and they held.
 * No row fits in a gap, where the 1.0 um halos overlap, but rows run up to
   the halo on both faces of the column. Both crossing buffers can therefore
   stand 1.0 um from the macros, and the crossing wire is about 10.4 um long.
+
+8. Sixth review
+===============
+
+The sixth review covered two changes at the top level. In the clock tree,
+every partition clock pin that is more than 2 ps before the latest gets one or
+two delay buffers ahead of its leaf buffer, chosen on placement estimates. The
+near pins (``u_partition0`` and ``u_partition2``) each took one BUFx3 and read
+0.7 and 0.8 ps after the latest pin after the tree (R37). The top's own taps
+are balanced to the mean pin arrival that results, which is about 8 ps later
+than before. The second change is a candidate grid that is not yet in the
+plan. Over the partitions the M7 straps become 0.288 um wide instead of
+0.544 um, still a pair every 2.7 um, with 0.6 um between the two straps of a
+pair. A ``VSS`` strap covers the west end stubs of the partition's M6 supply
+pins and a ``VDD`` strap the east end stubs. The candidate is meant to leave
+about 10% more M7 over the partitions for the top's global route, which does
+not converge on the present grid. Its overflow lies at the east edges of
+``u_partition1`` and ``u_partition2`` and at the east end of the channel
+between them, where the vertical nets of the east strip run out of tracks and
+move onto M7 over the partition edges. The drop figures given with the
+candidate are 9.55 mV (``VDD``) and 9.42 mV (``VSS``) with the current drawn
+along the M6 pins, and 14.49 mV and 13.98 mV with the sign-off's model of one
+node a partition.
+
+The review worked from the requirements and from sections 8 to 10 of the
+changed plan alone, without the RTL, the scripts, the runs or the reports.
+Its delays, resistances and track counts are scaled from the figures of the
+plan and of the earlier reviews, so every figure in this section is a hand
+estimate.
+
+The cases of the sixth review are listed in the following table. Each stays
+open until the run named in its last column has been made on the routed top.
+
+=====  ======  ==========================================  ==========================================  =========  ======================  ======
+ID     Sev.    Failing case                                Fix                                         Where      Covered by              Status
+=====  ======  ==========================================  ==========================================  =========  ======================  ======
+DR-32  high    With one node a partition, as sign-off      The straps over the stubs stay 0.544 um     S 10.1,    static IR drop of the   open
+               models it, the candidate reads 14.49 mV on  wide and only the others are narrowed, or   S 10.2     top in sign-off at
+               ``VDD`` against the top's 14 mV, and 13.98  the grid is changed until sign-off reads               most 14 mV on each
+               mV on ``VSS``. The present grid reads 13.1  under 14 mV on both rails. The own check               rail, on the final
+               and 11.6 mV in the same model. The model    is no longer taken as the measure of the               grid; own check at
+               draws most of a rail's current at the       top's drop.                                            most 14 mV
+               0.032 um end stubs that a strap of that
+               rail covers, ``VDD`` at the east edge and
+               ``VSS`` at the west. That strap is now
+               half as wide and has about half the vias
+               to M8. The figure also moves with the
+               strap's place over the stubs (18.5 mV with
+               the present straps 0.2 um further east),
+               and the candidate does not fix that place
+               (DR-33). The own check reads 9.55 mV, but
+               sign-off reads the one-node model.
+DR-33  high    The candidate adds about 10% of M7, about   The tracks that the overflowing nets need   S 10.1     global route of the     open
+               four tracks in each 2.7 um, evenly over     are counted against those freed within a               top on the candidate
+               the 200.772 um width. The overflow lies at  jog of each east edge. The east ``VDD``                grid with no overflow;
+               the east edges of ``u_partition1`` and      strap ends flush with the outline, and the             congestion map at the
+               ``u_partition2`` and at the east end of     0.204 um lies past the west edge. If the               east edges
+               the channel between them. That channel      count falls short, the straps of the east
+               keeps its 0.544 um straps at 5.4 um and     strip and of the channel's east end are
+               gains no track. At each east edge the       narrowed as well, and their drop is
+               ``VDD`` strap stays on the stubs. With 75   checked.
+               pairs at 2.7 um and 0.888 um between the
+               centres of a pair, the grid spans 200.976
+               um, 0.204 um more than the outline, so one
+               end strap stands past an edge. Past the
+               east edge it takes three M7 tracks of the
+               east strip, which uses 328 of its 335.
+DR-34  medium  The delay buffers are chosen on placement   The near pins are trimmed again on the      S 9        routed and extracted    open
+               estimates, and R32 read the near pins 15    extracted far branches of the routed top,              arrival at the four
+               ps early after the tree but 26 ps early     by a drive swap of the last delay buffer               partition pins at SS
+               when routed. If routing again adds about    in the ECO stage, or the far branches are              and FF, spread within
+               11 ps to the far branches, about 80 um of   held to their estimated route by a guide.              2 ps or the stated
+               M7 over ``u_partition1`` and                The plan states the routed spread that it              figure; port to pin at
+               ``u_partition3``, the near pins that read   accepts at SS and FF.                                  most 300 ps
+               +0.7 and +0.8 ps after the tree end about
+               10 ps before the latest, against the 2 ps
+               of the rule. At FF the BUFx3 is about half
+               as slow, while the wire part of a far
+               branch (about 1 kOhm and 12 fF, about 6
+               ps) stays, so the near pins come 2 to 3 ps
+               earlier still. The candidate grid changes
+               the M7 that these branches cross, so the
+               excess of R32 does not carry over either.
+DR-35  medium  The top's taps now aim about 8 ps later.    The port budgets are referenced to the      S 9        port budgets of         open
+               The budgets of ``frag_*`` (377 ps) and      mean arrival of the routed tree, and the               ``frag_*`` and
+               ``rebuilt_*`` (470 ps) are referenced to    integration notes give that figure.                    ``rebuilt_*``, setup
+               the mean clock arrival, and the data mover  ``ctrl_clk`` aims at the same target. The              at SS and hold at FF;
+               and host DMA are matched to the engine's    boundary paths are timed with the routed               port-register skew
+               insertion delay. If the reference stays at  pin arrivals, and the top's target is set              within 47.2 ps of the
+               the old mean, ``rebuilt_*`` loses 8 ps of   after the near pins are trimmed (DR-34).               mean arrival; boundary
+               setup and ``frag_*`` 8 ps of hold at SS,                                                           setup at least +40 ps
+               about 4 ps at FF. The plan does not say                                                            after the tree, hold
+               that the ``ctrl_clk`` target moves as                                                              at FF; hold buffers
+               well. At the boundary, the top's paths                                                             under 10% of cell area
+               into ``u_partition1`` and
+               ``u_partition3``, whose pins did not move,
+               lose 8 ps of setup. The outputs of
+               ``u_partition0`` and ``u_partition2`` into
+               the egress lose about 7 ps (launch 15 ps
+               later, capture 8 ps later). The far
+               partitions' outputs into the egress and
+               the top's paths into the near partitions
+               lose about 4 ps of hold at FF. Hold
+               buffers on the output buses would stand at
+               the east edge of ``u_partition1`` (DR-33).
+DR-36  medium  At 0.288 um a strap overlaps each M8 strap  The plan gives the V6 and V7 arrays of a    S 10.1     DRC of the top with no  open
+               (0.48 um) and each M6 pin over about half   crossing, a current-density limit for M7               M7, V6 or V7 error;
+               the former width, so a crossing holds       and its vias on both rails, and the joint              worst strap and via
+               about half the V6 and V7 vias, and the      with the channel straps, on one centre                 current of each rail
+               candidate gives no via count. In the        line or at an end spacing that the kit's               on both models within
+               sign-off's model a ``VDD`` stub draws up    rules allow.                                           the stated limit
+               to about 17.5 mA (245 mA over about 14
+               pins) through the vias on a 0.032 um stub
+               and along up to 0.52 um of strap to the
+               nearest ``VDD`` M8 strap. The plan states
+               no current-density limit for the straps
+               and vias of either rail. Where the narrow
+               straps end at the partitions' north and
+               south edges and the channel's 0.544 um
+               straps begin, the candidate gives neither
+               their offset nor their end spacing.
+=====  ======  ==========================================  ==========================================  =========  ======================  ======
+
+The review also worked the following cases through the changes, and they held.
+
+* The delay buffers delay only the early pins, so the latest pin, the 300 ps
+  share from the port to a partition pin and the 595 ps total keep the margin
+  that they had. The top's sinks stay below the latest partition sink, and
+  the skew across both levels falls by the time that the near partitions gain.
+* A BUFx3 drives one leaf buffer input over a few micrometres, about 3 fF, so
+  the leaf buffer sees a sharp edge. The far pin's net from its level-1 buffer
+  is unchanged.
+* A BUFx3 switching about 3 fF at 1.06 GHz draws about 5 uA with its internal
+  power. At the 28 ohm/um of rail that the case of DR-21 gives (15 mV for
+  11.6 uA at the middle of a row fed 93 um away at both ends), a cell midway
+  between straps 5.4 um apart drops about 0.2 mV. A delay buffer in the first
+  row beside the 1.0 um halo is therefore no drop case.
+* The width of 0.288 um is nine times the 0.032 um minimum, one of the widths
+  (1, 5, 9, 13 and 17 times) that the kit's table allows on M7. The 0.6 um
+  gap is wider than the 0.256 um spacing that the plan gives the wider straps.
+* With the current drawn along the pins, as the own check models it, the
+  245 mA of one rail spreads over about 75 straps and 14 pins, about 0.23 mA
+  at each crossing, far below the stub currents of DR-36.

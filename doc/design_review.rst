@@ -515,7 +515,8 @@ not converge on the present grid. Its overflow lies at the east edges of
 ``u_partition1`` and ``u_partition2`` and at the east end of the channel
 between them, where the vertical nets of the east strip run out of tracks and
 move onto M7 over the partition edges. The drop figures given with the
-candidate are 9.55 mV (``VDD``) and 9.42 mV (``VSS``) with the current drawn
+candidate come from ``make check-top-grid`` on R32's database with the
+candidate grid (R37): 9.55 mV (``VDD``) and 9.42 mV (``VSS``) with the current drawn
 along the M6 pins, and 14.49 mV and 13.98 mV with the sign-off's model of one
 node a partition.
 

@@ -86,6 +86,22 @@ Tried in own sessions on R37's placement, none of which converged:
 - M7 over the partitions 0.288 um wide at 2.7 um (T8): 912,013 M7
   resources, 37 after 20 extra iterations.
 
+- Every second M7 pair taken out of a 12 um band at each partition's east
+  edge, the pair over the end stubs kept (T9): not converged after 29 extra
+  iterations. Its drop is that of the R36 grid (13.13 mV on ``VDD`` and
+  11.72 mV on ``VSS`` with one node a partition, 9.45 mV and 9.25 mV on the
+  pins), so those straps carry little current in either model.
+- No clock net with its non-default rule (all 152 cleared): 72 after 20
+  extra iterations.
+- R32's grid put back on R37's placement and tree: 69 after 20 extra
+  iterations, where R32's own stage had converged after 12.
+
+The last case shows that the grid is not the only cause. R37's placement
+and tree (R33's tree with the balanced pins) need more of the east strip
+than R32's: on R32's grid the global route's wire is 1,162,068 um against 1,085,864 um on
+R32's placement. R32's placement came from a global placement of the R31
+flow, on the older grid.
+
 T8 puts its straps so that ``VSS`` covers the west end stubs of the
 partition's supply pins and ``VDD`` the east end stubs (offset 0.016 um,
 spacing 0.6 um). In ``make check-top-grid`` on R32's database with T8 it
@@ -99,6 +115,9 @@ and the east strip's overflow wants the M7 tracks there.
 =======
 
 - The top is not routed on the R36 grid. A full run from the floorplan with
-  T8 (placement follows the grid) was started to its global route.
+  T8 (placed at +83.4 ps, since placement follows the grid) had not
+  converged after 25 extra iterations of its global route. A run of the
+  current flow from the floorplan with R32's grid was started to tell the
+  grid's part from the placement's.
 - The placed margin is +80.6 ps against +85, and after the tree +26.7 ps
   against +40, both on ``rebuilt_ready`` to the egress registers.

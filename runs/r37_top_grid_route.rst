@@ -116,7 +116,7 @@ and the east strip's overflow wants the M7 tracks there.
 
 - The top is not routed on the R36 grid. A full run from the floorplan with
   T8 (placed at +83.4 ps, since placement follows the grid) had not
-  converged after 25 extra iterations of its global route. A run of the
+  converged after 38 extra iterations of its global route and was stopped. A run of the
   current flow from the floorplan with R32's grid was started to tell the
   grid's part from the placement's.
 - The placed margin is +80.6 ps against +85, and after the tree +26.7 ps

@@ -116,8 +116,11 @@ and the east strip's overflow wants the M7 tracks there.
 
 - The top is not routed on the R36 grid. A full run from the floorplan with
   T8 (placed at +83.4 ps, since placement follows the grid) had not
-  converged after 38 extra iterations of its global route and was stopped. A run of the
-  current flow from the floorplan with R32's grid was started to tell the
-  grid's part from the placement's.
+  converged after 38 extra iterations of its global route and was stopped. The
+  current flow from the floorplan with R32's grid placed the top at
+  +69.3 ps and read +14.5 ps after the tree, and its global route had not
+  converged after 15 extra iterations when this record was written (R32's
+  stage converged after 12). This points to the current flow's placement
+  and tree, and not only the grid, as the cause.
 - The placed margin is +80.6 ps against +85, and after the tree +26.7 ps
   against +40, both on ``rebuilt_ready`` to the egress registers.

@@ -56,8 +56,9 @@ Every open item stands in `signoff/pending` with its figure.
   the top's global route did not converge and was stopped. The grid halves
   the M7 tracks over the partitions' east edges, where the full east strip's
   vertical nets jog onto M7: overflow 28 on R32's placement and grid, 71 on
-  R32's placement with the R36 grid, 118 on R37's own placement. A narrower
-  M7 over the partitions (T8) is being tried from the floorplan.
+  R32's placement with the R36 grid, 118 on R37's own placement. R32's grid
+  does not converge on R37's placement either, so the current flow's
+  placement and tree need more of the east strip than R32's did.
 - The top's tree stage now also balances the four partition clock pins,
   whose routed arrivals spread from 191.9 to 218.3 ps in R32 and made most
   of the flat skew (R37: +0.7 and +0.8 ps from the latest pin after the

@@ -588,7 +588,14 @@ registers are cut into 17 slices, 16 of 32 data bits and one of the line, CRC
 and tag, and each slice keeps its own copies of the grant, the skid flag and
 the output valid flag, kept from merging in synthesis. Within a slice the
 output register takes the skid register or the granted drain when it loads,
-and holds otherwise. The load term is formed for both values of
+and holds otherwise. The granted drain is the OR of two kept pair terms, one
+of the north partitions 0 and 1 and one of the south partitions 2 and 3, so
+that each pair's gates can stand beside its own partitions' pins and one net
+a bit crosses the middle of the column instead of two. A single four-way
+merge left 1,193 to 1,226 nets across the middle of the east strip after
+placement, and their global route did not converge (R37); the pairs left 652
+(R39). The pairs are proved equivalent to the four-way merge by
+``make check-rtl-equiv``. The load term is formed for both values of
 ``rebuilt_ready`` from the slice's copies, and the port picks one of the two,
 so that it meets a mux, the select buffers and the bit mux on its way to a
 register. The valid flags and the grant are formed the same way, with the

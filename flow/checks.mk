@@ -231,3 +231,25 @@ checks:
 
 checks-bad: check-timing-flat-bad check-insertion-bad check-correlation-bad check-shares-bad \
   check-margins-bad check-eco-open-bad fit-rc-bad check-top-grid-bad
+
+# ------------------------------------------------------------------------------
+# RTL equivalence against an earlier commit
+# ------------------------------------------------------------------------------
+
+.PHONY: check-rtl-equiv check-rtl-equiv-bad
+
+# The egress arbiter's paired merge (R39) against the four-way merge before it
+RTL_EQUIV_MODULE    ?= egress_arbiter
+RTL_EQUIV_REFERENCE ?= 299ec95
+
+check-rtl-equiv:
+	scripts/rtl_equiv.sh $(RTL_EQUIV_MODULE) $(RTL_EQUIV_REFERENCE)
+
+# Partition 3's beat taken under partition 2's grant must fail
+check-rtl-equiv-bad:
+	@mkdir -p $(CHECK_DIR)/bad; \
+	sed 's/({WIDTH{grant\[3\]}} & drain\[3\]/({WIDTH{grant[2]}} \& drain[3]/' rtl/egress_arbiter.sv \
+	  > $(CHECK_DIR)/bad/egress_arbiter.sv; \
+	if cmp -s rtl/egress_arbiter.sv $(CHECK_DIR)/bad/egress_arbiter.sv; then \
+	  echo "bad case not made: pattern not found"; exit 1; fi; \
+	! scripts/rtl_equiv.sh egress_arbiter $(RTL_EQUIV_REFERENCE) $(CHECK_DIR)/bad/egress_arbiter.sv

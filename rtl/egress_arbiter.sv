@@ -114,14 +114,20 @@ module egress_arbiter
     assign take_stall = core_reset || (!output_full && (skid_full || |(out_valid & grant)));
     assign take       = rebuilt_ready ? take_ready : take_stall;
 
-    always_comb begin
-      slice_incoming = '0;
-      for (int partition = 0; partition < PARTITIONS; partition++) begin
-        if (grant[partition]) begin
-          slice_incoming = slice_incoming | drain[partition][LOW +: WIDTH];
-        end
-      end
-    end
+    // The drains merge in two pairs, the north one of partitions 0 and 1 and
+    // the south one of partitions 2 and 3, each kept as a net of its own.
+    // Each pair's gates can then stand beside its two partitions' pins, and
+    // one net a bit crosses the middle of the column instead of two. With
+    // one four-way merge, 1,193 to 1,226 nets crossed the middle of the east
+    // strip after placement and its global route did not converge (R37, R39).
+    (* keep *) logic [WIDTH-1:0] pair_north;
+    (* keep *) logic [WIDTH-1:0] pair_south;
+
+    assign pair_north     = ({WIDTH{grant[0]}} & drain[0][LOW +: WIDTH])
+                          | ({WIDTH{grant[1]}} & drain[1][LOW +: WIDTH]);
+    assign pair_south     = ({WIDTH{grant[2]}} & drain[2][LOW +: WIDTH])
+                          | ({WIDTH{grant[3]}} & drain[3][LOW +: WIDTH]);
+    assign slice_incoming = pair_north | pair_south;
 
     assign slice_new = skid_full ? skid_beat[LOW +: WIDTH] : slice_incoming;
 

@@ -10,7 +10,7 @@ set block [start_stage place]
 load_stage $block 3_gpl
 
 # ------------------------------------------------------------------------------
-# Repeaters of the partitions' scan outputs
+# Repeaters of the partitions' scan outputs and inputs
 # ------------------------------------------------------------------------------
 
 # A scan output leaves its partition on the south edge and crosses the
@@ -29,6 +29,39 @@ foreach inst [$block_db getInsts] {
     lappend partitions $inst
   }
 }
+
+# Places the repeaters of a chain, nearest the pin first, evenly along the
+# route from the pin down to the end's row and along it to the end
+proc spread_along_route {chain pin_x pin_y end_x end_y partitions channel} {
+  set drop  [expr {$pin_y - $end_y}]
+  set total [expr {$drop + abs($end_x - $pin_x)}]
+  set step  [expr {$total / ([llength $chain] + 1)}]
+  set index 0
+  foreach repeater $chain {
+    incr index
+    set along [expr {$index * $step}]
+    if {$along <= $drop} {
+      set x $pin_x
+      set y [expr {$pin_y - $along}]
+      foreach other $partitions {
+        set box [$other getBBox]
+        if {$y > [$box yMin] && $y < [$box yMax] && $x > [$box xMin] && $x < [$box xMax]} {
+          set y [expr {$y - [$box yMin] < [$box yMax] - $y ?
+            [$box yMin] - round($channel / 2) :
+            [$box yMax] + round($channel / 2)}]
+        }
+      }
+    } else {
+      set x [expr {$pin_x + ($end_x > $pin_x ? 1 : -1) * ($along - $drop)}]
+      set y $end_y
+    }
+    set master [$repeater getMaster]
+    $repeater setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
+    $repeater setPlacementStatus PLACED
+  }
+}
+
+set channel_dbu [expr {[info exists floorplan(channel)] ? $floorplan(channel) * $dbu : 0}]
 set moved_repeaters 0
 foreach partition $partitions {
   foreach iterm [$partition getITerms] {
@@ -58,36 +91,56 @@ foreach partition $partitions {
     set chain  [lrange $chain 0 end-1]
     lassign [$iterm getAvgXY] found pin_x pin_y
     lassign [$anchor getLocation] end_x end_y
-    set drop  [expr {$pin_y - $end_y}]
-    set total [expr {$drop + abs($end_x - $pin_x)}]
-    set step  [expr {$total / ([llength $chain] + 1)}]
-    set index 0
-    foreach repeater $chain {
-      incr index
-      set along [expr {$index * $step}]
-      if {$along <= $drop} {
-        set x $pin_x
-        set y [expr {$pin_y - $along}]
-        foreach other $partitions {
-          set box [$other getBBox]
-          if {$y > [$box yMin] && $y < [$box yMax] && $x > [$box xMin] && $x < [$box xMax]} {
-            set y [expr {$y - [$box yMin] < [$box yMax] - $y ?
-              [$box yMin] - round($floorplan(channel) * $dbu / 2) :
-              [$box yMax] + round($floorplan(channel) * $dbu / 2)}]
-          }
-        }
-      } else {
-        set x [expr {$pin_x + ($end_x > $pin_x ? 1 : -1) * ($along - $drop)}]
-        set y $end_y
-      }
-      set master [$repeater getMaster]
-      $repeater setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
-      $repeater setPlacementStatus PLACED
-      incr moved_repeaters
-    }
+    spread_along_route $chain $pin_x $pin_y $end_x $end_y $partitions $channel_dbu
+    incr moved_repeaters [llength $chain]
   }
 }
 puts "FLOW $moved_repeaters scan-output repeaters spread along their straight routes"
+
+# A scan input reaches its partition's south edge from a port of the south
+# edge in the same way. Global placement, whose wire model leaves a buffer
+# anywhere between its pins, put the port buffers of u_partition0's first
+# chains in the east strip at a density of 0.55, and the wire ran up the
+# east strip and back along a channel: -70.6 ps at the partition's scan_in
+# pins after placement (R39). The port buffer moves to its port, and any
+# repeaters between it and the pin spread along the straight route.
+set anchored_inputs 0
+foreach partition $partitions {
+  foreach iterm [$partition getITerms] {
+    if {![$iterm isInputSignal] || ![string match scan_in* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set chain {}
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [net_loads $net]] == 1} {
+      set driver [net_driver $net]
+      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      lappend chain [$driver getInst]
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$net eq "NULL" || [llength [$net getBTerms]] != 1 || [llength $chain] == 0} {
+      continue
+    }
+
+    # The first buffer from the port stands at the port
+    set anchor [lindex $chain end]
+    set chain  [lrange $chain 0 end-1]
+    lassign [bterm_centre [lindex [$net getBTerms] 0]] port_x port_y
+    set master [$anchor getMaster]
+    set core   [$block_db getCoreArea]
+    set end_x  [expr {min(max($port_x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set end_y  [expr {min(max($port_y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $anchor setLocation $end_x $end_y
+    $anchor setPlacementStatus PLACED
+    incr anchored_inputs
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    spread_along_route $chain $pin_x $pin_y $end_x $end_y $partitions $channel_dbu
+    incr moved_repeaters [llength $chain]
+  }
+}
+puts "FLOW $anchored_inputs scan-input port buffers at their ports"
 
 # ------------------------------------------------------------------------------
 # Raw reset to the east strip
@@ -174,6 +227,84 @@ if {$reset_port ne "NULL" && [llength $partitions]} {
     }
     puts "FLOW [llength [dict get $east_loads 0]] loads of core_rst_n and [llength [dict get $east_loads 1]] of its inverse east of the partitions on a branch of their own, $removed cells removed"
   }
+}
+
+# ------------------------------------------------------------------------------
+# Selects formed from a port
+# ------------------------------------------------------------------------------
+
+# A block may name ports in place(select_ports) whose gates each select a
+# group of many loads. Global placement drew the 17 egress load muxes of
+# rebuilt_ready to within 110 um of the port, and each mux reached its 64
+# bit muxes, up to 150 um away, through 190 ps of buffers (R39, +9.0 ps after
+# placement). Each gate that such a port reaches through buffers alone and
+# that drives place(select_loads) loads or more, through buffers of its own,
+# moves to the median of those loads, and so does each of its buffers, to
+# the median of the loads below it. The port's own net, of one load a gate,
+# is then the one that runs.
+
+# Loads below a net through buffers, and the buffers on the way
+proc loads_through_buffers {net} {
+  set loads   {}
+  set buffers {}
+  set nets    [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach load [net_loads $net] {
+      set inst [$load getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend loads $load
+      }
+    }
+  }
+  return [list $loads $buffers]
+}
+
+proc place_at_load_median {inst loads} {
+  set xs [lsort -integer [lmap load $loads {lindex [$load getAvgXY] 1}]]
+  set ys [lsort -integer [lmap load $loads {lindex [$load getAvgXY] 2}]]
+  set middle [expr {[llength $loads] / 2}]
+  set master [$inst getMaster]
+  $inst setLocation [expr {[lindex $xs $middle] - [$master getWidth] / 2}] \
+    [expr {[lindex $ys $middle] - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+if {[info exists place(select_ports)]} {
+  set moved_selects 0
+  set moved_buffers 0
+  foreach port_name $place(select_ports) {
+    set bterm [$block_db findBTerm $port_name]
+    if {$bterm eq "NULL"} {
+      flow_fail "no port $port_name of place(select_ports)"
+    }
+    lassign [loads_through_buffers [$bterm getNet]] port_loads
+    foreach gate [lsort -unique [lmap load $port_loads {$load getInst}]] {
+      if {[[$gate getMaster] isBlock] || [$gate isFixed]} {
+        continue
+      }
+      set output [lindex [lmap iterm [$gate getITerms] {
+        expr {[$iterm isOutputSignal] ? $iterm : [continue]}
+      }] 0]
+      if {$output eq "" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      lassign [loads_through_buffers [$output getNet]] loads buffers
+      if {[llength $loads] < $place(select_loads)} {
+        continue
+      }
+      place_at_load_median $gate $loads
+      incr moved_selects
+      foreach buffer $buffers {
+        place_at_load_median $buffer [lindex [loads_through_buffers [[$buffer findITerm Y] getNet]] 0]
+        incr moved_buffers
+      }
+    }
+  }
+  puts "FLOW $moved_selects gates of place(select_ports) and $moved_buffers of their buffers at the median of their loads"
 }
 
 # ------------------------------------------------------------------------------

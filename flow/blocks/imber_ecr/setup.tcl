@@ -23,6 +23,19 @@ set floorplan(macro_gap)       0.96
 set floorplan(halo)            1.0
 set floorplan(tap_distance)    25
 
+# Global placement's target density. At the flow's default, a fifth of the
+# way from the uniform spread to full (0.40), the west and south strips were
+# filled to that cap along their whole length, 1,293 ingress cells spread
+# into the south strip, and the ingress used-select reduction ran from the
+# west strip to x = 85 um in the south strip and back: -9.5 ps after
+# placement (R39).
+set place_density              0.55
+
+# The load muxes of the egress slices stand with their loads, and the
+# rebuilt_ready port's net runs to them (place.tcl)
+set place(select_ports)        rebuilt_ready
+set place(select_loads)        16
+
 # ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------

@@ -1159,7 +1159,11 @@ cfca1ae, b82ab94           R19b placed: setup -82.1 ps at SS from ``u_ingress.he
                            and R19b routed -123.8 ps from ``out_ready[3]`` through    and flags, ``rebuilt_ready`` at the last mux (7.3),
                            five fanout levels to the 561 egress output bits           kept copies of the egress reset (2.2), the CRC
                                                                                       first flag (6.3) and the counter increments
+02652c0                    R37: the top's global route did not converge, with         the granted drain as the OR of two kept pair terms,
+                           1,193 to 1,226 nets across the middle of the east strip    partitions 0 and 1 and partitions 2 and 3 (7.3),
+                           after global placement, two a bit from the four-way        proved equivalent to the four-way merge
+                           merge of the drains                                        (``make check-rtl-equiv``)
 =========================  =========================================================  =====================================================
 
 The changes leave the behaviour at the ports as it was. Their figures are in
-runs R17, R18 and R22.
+runs R17, R18, R22 and R39.

@@ -50,6 +50,7 @@ R35  rebuild_partition  sign-off (clean)  +11.8     0         +4.3    0         
 R36  imber_ecr          grid trial        --        --        --      --        --   --             --          r36_top_grid
 R37  imber_ecr          global route      +26.7     0         +8.7    118 (+)   --   52,935         8,981       r37_top_grid_route
 R38  rebuild_partition  sign-off (clean)  +11.8     0         +4.3    0         0    31,480         4,509       r38_clean_partition_split
+R39  imber_ecr          detailed route    -31.4     -69       -1.0    0         0    52,423         8,850       r39_top_egress_pairs
 ===  =================  ================  ========  ========  ======  ========  ===  =============  ==========  =============================
 
 (*) from a trial global route of the top after placement, made on a scratch
@@ -134,7 +135,14 @@ because the grid halves the M7 tracks over the partitions' east edges where
 the full east strip's vertical nets jog onto M7 (overflow 28 on R32's
 placement and grid, 71 with the R36 grid, 118 with R37's placement). R38
 repeated R35 from a clean checkout at ``a446d0f``, whose ECO stage can split
-slow wires: the same partition and SIGNOFF PASS with 29 checks.
+slow wires: the same partition and SIGNOFF PASS with 29 checks. R39 found
+R37's cause in the egress four-way merge, which puts two nets a bit across
+the middle of the east strip, and merged the drains in two kept pairs. It
+then placed the top at density 0.55 with the scan-input port buffers at
+their ports and the egress load muxes at their loads: +75.6 ps placed,
++35.6 ps after the tree, and a global route without overflow and a detailed
+route with 0 violations on the R36 grid. Its table figures are the ECO
+stage's extracted timing before the stage's repair.
 
 2. Known weaknesses of the checks
 =================================
@@ -204,3 +212,14 @@ not yet answered.
   takes the arrival at the top's driver of each partition clock pin for the
   pin's, since a hierarchical pin holds none, so the 3 um of wire to the pin
   count in the share.
+- ``check-rtl-equiv`` proves the egress arbiter alone against its version at
+  ``299ec95``, with the clock gate's bench model; the connections of the
+  arbiter at the top are left to the bench and the sign-off's equivalence
+  of the netlist (R39).
+- The east-strip cut counts that found R37's cause and judged the egress
+  pairs came from an own session (``cuts.tcl``, not committed), which takes
+  cell origins, not pin positions, for the nets' extent (R39).
+- The place stage's moves of scan-input buffers and of the egress load
+  muxes were judged on the placed slack and on one global route; the
+  detailed placement may shift them again, and no check holds their
+  positions (R39).

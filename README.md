@@ -52,24 +52,32 @@ Every open item stands in `signoff/pending` with its figure.
   database it reads 9.45 mV with each partition's current on its pins
   (`make check-top-grid`) and 13.1 mV with the sign-off's one node a
   partition, against 14 mV.
-- **The current flow does not route the top (R37).** Built on the R36 grid,
-  the top's global route did not converge and was stopped. The grid halves
-  the M7 tracks over the partitions' east edges, where the full east strip's
-  vertical nets jog onto M7: overflow 28 on R32's placement and grid, 71 on
-  R32's placement with the R36 grid, 118 on R37's own placement. R32's grid
-  does not converge on R37's placement either, so the current flow's
-  placement and tree need more of the east strip than R32's did.
-- The top's tree stage now also balances the four partition clock pins,
-  whose routed arrivals spread from 191.9 to 218.3 ps in R32 and made most
-  of the flat skew (R37: +0.7 and +0.8 ps from the latest pin after the
-  tree). On R37's placement (+80.6 ps) the stage reads +26.7 ps, against
-  +32.9 ps without the balance and the +40 ps margin.
+- **The top routes again (R39).** R37's global route did not converge on any
+  grid: with one four-way merge in the egress, two nets a bit crossed the
+  middle of the east strip (1,193 to 1,226 after global placement). The egress
+  now merges the drains in two kept pairs, partitions 0 and 1 and partitions
+  2 and 3, proved equivalent to the old merge (`make check-rtl-equiv`), and
+  721 nets cross the middle after the tree. On the R36 grid the global route
+  converged after 4 extra iterations with no overflow, and the detailed route
+  ended with 0 violations. The top's ECO stage and sign-off on this layout
+  had not finished when this was written.
+- The top's placement was fixed where the new placement showed faults (R39):
+  global placement density 0.55 (the ingress no longer spills into the south
+  strip), scan-input port buffers at their ports, and the egress load muxes
+  of `rebuilt_ready` at the median of their loads. The top is placed at
+  +75.6 ps against +85, reads +35.6 ps after the tree against +40 and -9.1 ps
+  on the global route's parasitics, with hold +9.9 and +4.1 ps at FF.
+- The top's tree stage balances the four partition clock pins, whose routed
+  arrivals spread from 191.9 to 218.3 ps in R32 and made most of the flat
+  skew (R37 and R39: +0.7 and +0.8 ps from the latest pin after the tree).
 - The RTL is frozen at `87b5fe0` and has changed since only where section 14
-  of the specification lists a reason (R17, R22). The bench, coverage and
-  mutants pass on it (R22, R25).
+  of the specification lists a reason (R17, R22, R39). The bench, coverage
+  and mutants pass on it (R22, R25, and on the egress pairs of R39).
 - `make signoff` from a clean checkout has passed the partition (R35, R38)
-  but has not yet built the top to the end: R38's top part was stopped at
-  its global route (R37).
+  but has not yet built the top to the end. A clean run started at `9c5571c`
+  reran only the partition's place stage, whose database came out
+  byte-identical, and placed the top as R39 did; it was still running when
+  this was written.
 
 ## Targets and measured results
 
@@ -86,8 +94,8 @@ flow or RTL.
 | Port-to-write latency | at most 7 cycles | 6 cycles, asserted in every bench run | R18 `0147fe0` |
 | Cells | partition about 26,000, top about 41,000 | partition 25,511 at synthesis, 31,480 routed; top 43,401 at synthesis, 53,632 routed | R30, R32 |
 | Outline | partition at most 15,300 um2, top at most 104,700 um2 | 15,286.8 um2 and 104,654.0 um2 | R20, R19 |
-| Setup WNS at SS, placed | +85 ps | partition +85.5 ps; top +85.9 ps (R32), +80.6 ps on the current flow (R37) | R27 `b81ad7a`, R32 `8178fe0`, R37 `a446d0f` |
-| Setup WNS at SS, after the tree | +40 ps | partition +42.2 ps; top +2.6 ps (R32), +40.4 ps with the tree of R33 on R32's placement, +30.5 ps with the budgets' reference pin taken on the stage's parasitics; +26.7 ps on the current flow | R27, R32, R33 `8f40a08`, R37 `a446d0f` |
+| Setup WNS at SS, placed | +85 ps | partition +85.5 ps; top +85.9 ps (R32), +75.6 ps on the current flow (R39) | R27 `b81ad7a`, R32 `8178fe0`, R39 `9c5571c` |
+| Setup WNS at SS, after the tree | +40 ps | partition +42.2 ps; top +2.6 ps (R32), +40.4 ps with the tree of R33 on R32's placement, +30.5 ps with the budgets' reference pin taken on the stage's parasitics; +35.6 ps on the current flow | R27, R32, R33 `8f40a08`, R39 `9c5571c` |
 | Setup WNS at SS, routed and extracted | 0 | partition +11.8 ps (sign-off); top +5.3 ps (sign-off, after three ECO passes); flat +0.1 ps (`check-timing-flat`) | R30 `5248956`, R32 `2db7896` |
 | Hold, every corner | 0 | partition +4.3 ps at FF; top +5.3 ps at FF (sign-off) | R30, R32 |
 | Insertion delay | 595 ps to every sink, skew 100 ps, partition 250 ps | flat 445.3 ps with 115.3 ps of skew at SS; partition 229.2 to 229.7 ps in the flat tree, 253.2 ps alone with the SDC's input driver on its clock port (`check-insertion`, top of R32 with the partition of R30) | R32, R30 |
@@ -96,7 +104,7 @@ flow or RTL.
 | Hold buffers | under 10% of cell area | partition 4.92%, top 2.7% (241.0 um2, flow's count) | R20, R32 |
 | Static IR drop | partition 1.0%, top 2.0%, sum 3% | partition 0.55%; top 5.03% (worst rail, sign-off, each partition at its run's 171.4 mW) | R30, R32 |
 | Estimated against extracted slack | 30 ps on 1,000 endpoints, mean 10 ps | partition 27 outside, mean -2.9 ps; top 65 outside, mean +10.8 ps | R20, R32 |
-| DRC, LVS, routing | clean | partition clean; top clean, 0 router markers on R32's grid; the current flow's global route does not converge (R37) | R30, R32, R37 |
+| DRC, LVS, routing | clean | partition clean; top clean, 0 router markers on R32's grid; on the current flow and the R36 grid, global route without overflow and detailed route with 0 violations, not yet signed off (R39) | R30, R32, R39 |
 | Sign-off | SIGNOFF PASS | partition **SIGNOFF PASS** (R30, and from a clean `make signoff` in R35 and R38); top not signed off (R32 physical and timing checks: electrical, one pin, and IR drop open; slack, clocks, levels, DRC pass) | R30, R32 |
 
 ## Repository
@@ -141,8 +149,8 @@ of their inputs changes. `NUM_THREADS` (default 6) pins the thread count.
 `make power-sources` copies the bump feed points of the top's floorplan into
 `signoff/imber_ecr.power.toml`, which the top's sign-off configuration
 includes. `make readme-image` makes the README's small picture from the
-routed picture of the top. `make signoff` has not yet run from a clean
-checkout.
+routed picture of the top. `make signoff` from a clean checkout has passed
+the partition (R35, R38) and has not yet built the top to the end.
 
 The project's own checks cover what the sign-off command does not measure.
 Each prints a verdict line for each target and fails when it cannot run, and
@@ -160,4 +168,5 @@ each has a `-bad` target that passes only when the check fails on a bad input.
 | `check-shares` | SLVT share of cells and hold-buffer share of cell area |
 | `check-margins` | setup WNS of each stage against its margin |
 | `check-top-grid` | the top's static drop with each partition's current drawn along its M6 supply pins |
+| `check-rtl-equiv` | sequential equivalence of the egress arbiter against its four-way merge at `299ec95` (Yosys `equiv_induct`) |
 | `fit-rc` | per-layer R and C fitted to OpenRCX extraction, into `flow/tech/layer_rc.tcl` |

@@ -113,10 +113,42 @@ no overflow, 1,035,077 um of wire (R37 on R32's grid: 1,162,068 um, not
 converged). The clean ``make signoff`` started at ``9c5571c`` reran only the
 partition's place stage and placed the top at +75.6 ps as well.
 
-4. Open
+4. Detailed route and ECO stage
+===============================
+
+The detailed route of the final flow ended with 0 violations (19:43, 52
+minutes at 8 threads). Extracted with OpenRCX before the ECO stage's repair,
+setup read -31.4 ps at SS (TNS -69.3 ps, 8 endpoints, on the ingress CRC and
+table paths) and hold -1.0 ps at FF; the shift mode met setup and read
+-4.5 ps of hold at FF.
+
+The first ECO pass repaired setup first to +5.3 ps on its estimates (10
+cells resized, 1 buffer), split 9 slow wires and changed 583 cells in all,
+whose 1,044 nets it routed again. The route stopped three times on pins of
+untouched scan flops without an access point, as R32's did, the third time
+also on ``in_data[1848]_reg/SE``::
+
+    [ERROR DRT-1231] Pin u_job_table.entry_k\[9\]_reg/SE does not have access point
+    [ERROR DRT-1231] Pin u_ingress.crc_state\[1\]\[94\]_reg/SI does not have access point
+    [ERROR DRT-1231] Pin u_ingress.head\[27\]_reg/SI does not have access point
+
+Each time the stage took the wires of the pin's net and routed again. The
+fourth route ended after 64 iterations with 616 markers, and the finish
+step's marker round took the wires of 1,682 nets. That round, the pass's
+extraction and any further pass, final, GDS and sign-off were still running
+when this record was written (22:45), so this run has no routed and
+extracted result after the ECO stage and no sign-off yet. The clean ``make
+signoff`` at ``9c5571c`` reached the same stage, where its first route
+stopped on ``u_ingress.head[27]_reg/SI``.
+
+5. Open
 =======
 
 * The placed margin (+75.6 against +85) and the tree margin (+35.6 against
   +40) are missed, both on ``rebuilt_ready`` to the egress registers.
 * The global route's parasitics read 69 ps worse than the tree stage's
   placement estimate, on the ingress CRC and table paths.
+* Each DRT-1231 stop costs the ECO stage a full route of 20 minutes or more;
+  the cause, scan pins of flops beside the changed cells, is not fixed.
+* The top on this flow has not been signed off, so its static drop on the
+  R36 grid, slew, clocks and correlation are not measured.

@@ -50,7 +50,7 @@ R35  rebuild_partition  sign-off (clean)  +11.8     0         +4.3    0         
 R36  imber_ecr          grid trial        --        --        --      --        --   --             --          r36_top_grid
 R37  imber_ecr          global route      +26.7     0         +8.7    118 (+)   --   52,935         8,981       r37_top_grid_route
 R38  rebuild_partition  sign-off (clean)  +11.8     0         +4.3    0         0    31,480         4,509       r38_clean_partition_split
-R39  imber_ecr          detailed route    -31.4     -69       -1.0    0         0    52,423         8,850       r39_top_egress_pairs
+R39  imber_ecr          ECO stage         +3.2      0         +2.8    0         0    52,423         8,850       r39_top_egress_pairs
 ===  =================  ================  ========  ========  ======  ========  ===  =============  ==========  =============================
 
 (*) from a trial global route of the top after placement, made on a scratch
@@ -141,8 +141,10 @@ the middle of the east strip, and merged the drains in two kept pairs. It
 then placed the top at density 0.55 with the scan-input port buffers at
 their ports and the egress load muxes at their loads: +75.6 ps placed,
 +35.6 ps after the tree, and a global route without overflow and a detailed
-route with 0 violations on the R36 grid. Its table figures are the ECO
-stage's extracted timing before the stage's repair.
+route with 0 violations on the R36 grid, and one ECO pass took it to
++3.2 ps of setup at SS and +2.8 ps of hold at FF with 0 markers on the
+flow's extraction; it has not been signed off. Its cell count and area are
+those of the global route.
 
 2. Known weaknesses of the checks
 =================================

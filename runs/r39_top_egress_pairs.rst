@@ -134,12 +134,14 @@ also on ``in_data[1848]_reg/SE``::
 
 Each time the stage took the wires of the pin's net and routed again. The
 fourth route ended after 64 iterations with 616 markers, and the finish
-step's marker round took the wires of 1,682 nets. That round, the pass's
-extraction and any further pass, final, GDS and sign-off were still running
-when this record was written (22:45), so this run has no routed and
-extracted result after the ECO stage and no sign-off yet. The clean ``make
-signoff`` at ``9c5571c`` reached the same stage, where its first route
-stopped on ``u_ingress.head[27]_reg/SI``.
+step's marker round took the wires of 1,682 nets and routed them to 0
+violations. Extracted again, the pass read **+3.2 ps of setup at SS and
++2.8 ps of hold at FF** (+17.3 ps at SS), with 0 markers, and
+``scripts/eco_open.py`` found nothing open, so no second pass ran (22:55).
+Final, GDS and sign-off were still running when this record was written,
+so the layout has no sign-off yet. The clean ``make signoff`` at
+``9c5571c`` reached the same stage, where its first route stopped on
+``u_ingress.head[27]_reg/SI``.
 
 5. Open
 =======

@@ -59,8 +59,9 @@ Every open item stands in `signoff/pending` with its figure.
   2 and 3, proved equivalent to the old merge (`make check-rtl-equiv`), and
   721 nets cross the middle after the tree. On the R36 grid the global route
   converged after 4 extra iterations with no overflow, and the detailed route
-  ended with 0 violations. The top's ECO stage and sign-off on this layout
-  had not finished when this was written.
+  ended with 0 violations. One ECO pass took it to +3.2 ps of setup at SS
+  and +2.8 ps of hold at FF with 0 markers, on the flow's extraction. Its
+  final stage, GDS and sign-off had not finished when this was written.
 - The top's placement was fixed where the new placement showed faults (R39):
   global placement density 0.55 (the ingress no longer spills into the south
   strip), scan-input port buffers at their ports, and the egress load muxes

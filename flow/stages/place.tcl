@@ -276,6 +276,7 @@ proc place_at_load_median {inst loads} {
 if {[info exists place(select_ports)]} {
   set moved_selects 0
   set moved_buffers 0
+  set select_gates  {}
   foreach port_name $place(select_ports) {
     set bterm [$block_db findBTerm $port_name]
     if {$bterm eq "NULL"} {
@@ -297,6 +298,7 @@ if {[info exists place(select_ports)]} {
         continue
       }
       place_at_load_median $gate $loads
+      lappend select_gates $gate
       incr moved_selects
       foreach buffer $buffers {
         place_at_load_median $buffer [lindex [loads_through_buffers [[$buffer findITerm Y] getNet]] 0]
@@ -305,6 +307,60 @@ if {[info exists place(select_ports)]} {
     }
   }
   puts "FLOW $moved_selects gates of place(select_ports) and $moved_buffers of their buffers at the median of their loads"
+
+  # Each load of such a gate that reaches a register's D pin through one
+  # further gate at most, on nets of one load, moves onto that register with
+  # the gate between, and the legalizer puts them beside it. Global
+  # placement left the two gates of each egress bit between the register
+  # and the bit's skid mux: on the port's path to rebuilt_data[4]_reg the
+  # NOR2 stood 52 um from its AO21 and the AO21 47 um from the register
+  # (R39, +75.6 ps after placement against the margin of 85). With the 1,683
+  # bit gates at their registers the stage closed at +85.0 ps and +40.2 ps
+  # after the tree (R40); the wire moves to the skid mux's output, on the
+  # path from the partitions, which had the slack.
+  set moved_bits 0
+  foreach gate $select_gates {
+    set output [lindex [lmap iterm [$gate getITerms] {
+      expr {[$iterm isOutputSignal] ? $iterm : [continue]}
+    }] 0]
+    lassign [loads_through_buffers [$output getNet]] loads
+    foreach load $loads {
+      set chain [list [$load getInst]]
+      set register ""
+      while {[llength $chain] <= 2} {
+        set last [lindex $chain end]
+        set out [lindex [lmap iterm [$last getITerms] {
+          expr {[$iterm isOutputSignal] ? $iterm : [continue]}
+        }] 0]
+        if {$out eq "" || [$out getNet] eq "NULL"} {
+          break
+        }
+        set next [net_loads [$out getNet]]
+        if {[llength $next] != 1 || [llength [[$out getNet] getBTerms]]} {
+          break
+        }
+        set next_inst [[lindex $next 0] getInst]
+        if {[[[lindex $next 0] getMTerm] getName] eq "D" && [$next_inst findITerm CLK] ne "NULL"} {
+          set register $next_inst
+          break
+        }
+        lappend chain $next_inst
+      }
+      if {$register eq "" || [[$register getMaster] isBlock]} {
+        continue
+      }
+      lassign [$register getLocation] reg_x reg_y
+      foreach inst $chain {
+        if {[$inst isFixed]} {
+          continue
+        }
+        $inst setLocation $reg_x $reg_y
+        $inst setPlacementStatus PLACED
+        incr moved_bits
+      }
+    }
+  }
+  puts "FLOW $moved_bits bit gates of place(select_ports) at their registers"
 }
 
 # ------------------------------------------------------------------------------

@@ -31,8 +31,9 @@ set floorplan(tap_distance)    25
 # placement (R39).
 set place_density              0.55
 
-# The load muxes of the egress slices stand with their loads, and the
-# rebuilt_ready port's net runs to them (place.tcl)
+# The load muxes of the egress slices stand with their loads, the rebuilt_ready
+# port's net runs to them, and each bit's two gates stand at its register
+# (place.tcl)
 set place(select_ports)        rebuilt_ready
 set place(select_loads)        16
 

@@ -175,26 +175,37 @@ build/$(1)/5_route.odb: build/$(1)/route.stamp
 # database is extracted in a session of its own first (ECO_STEP=extract),
 # because extraction rewrites the wires of the database in its session. The
 # markers left by the route, the extraction and the timing of the result
-# follow in another session (eco_finish.tcl).
+# follow in another session (eco_finish.tcl). The ECO session saves 5_eco.odb
+# before its finish step and each further pass reads and saves it again, so
+# the stage marks itself running until its last pass ends. A stage that was
+# stopped on the way loses its database and runs again from the start: in
+# the clean run of R39 a session stop killed the finish step's marker round,
+# and the next make took the ECO session's database as the stage's result.
 build/$(1)/eco.stamp: FORCE build/$(1)/5_route.odb flow/stages/eco.tcl flow/stages/eco_finish.tcl $(FLOW_LIB) $(call block_settings,$(1)) build/tech/tech.tcl $(call block_views,$(1))
+	@if [ -f build/$(1)/eco.running ]; then rm -f build/$(1)/5_eco.odb; echo "ECO stage of $(1) was stopped before its end and runs again"; fi
 	$$(stamp)
 
 build/$(1)/5_eco.odb: build/$(1)/eco.stamp
 	@mkdir -p build/$(1)/logs
+	@touch build/$(1)/eco.running
 	BLOCK=$(1) ECO_STEP=extract $(OPENROAD) flow/stages/eco.tcl 2>&1 | tee build/$(1)/logs/eco_extract.log
 	$(call run_stage,$(1),eco)
 	$(call run_stage,$(1),eco_finish)
 	$(call eco_passes,$(1))
+	@rm -f build/$(1)/eco.running
 
 # Fill, extraction and final timing, from the ECO stage where the block has one
 build/$(1)/final.stamp: FORCE build/$(1)/$(call routed_stage,$(1)).odb flow/stages/final.tcl $(FLOW_LIB) $(call block_settings,$(1)) build/tech/tech.tcl $(call block_views,$(1))
+	@if [ -f build/$(1)/final.running ]; then rm -f $(call final_files,$(1)); echo "final stage of $(1) was stopped before its end and runs again"; fi
 	$$(stamp)
 
 $(call final_files,$(1)) &: build/$(1)/final.stamp
 	@mkdir -p build/$(1)/logs
+	@touch build/$(1)/final.running
 	BLOCK=$(1) ROUTED_STAGE=$(call routed_stage,$(1)) $(OPENROAD) flow/stages/final.tcl 2>&1 | tee build/$(1)/logs/final.log
 	BLOCK=$(1) STAGE=6_final QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/stages/image.tcl 2>&1 \
 	  | tee build/$(1)/logs/image_final.log
+	@rm -f build/$(1)/final.running
 
 # Layout stream of the final DEF with the cells and hardened blocks
 build/$(1)/6_final.gds: build/$(1)/6_final.def build/$(1)/6_final.gds_inputs flow/stages/gds.py $(call block_gds,$(1))

@@ -51,6 +51,7 @@ R36  imber_ecr          grid trial        --        --        --      --        
 R37  imber_ecr          global route      +26.7     0         +8.7    118 (+)   --   52,935         8,981       r37_top_grid_route
 R38  rebuild_partition  sign-off (clean)  +11.8     0         +4.3    0         0    31,480         4,509       r38_clean_partition_split
 R39  imber_ecr          ECO stage         +3.2      0         +2.8    0         0    52,423         8,850       r39_top_egress_pairs
+R41  both               sign-off (clean)  +2.6      0         +2.9    0         0    52,938         8,941       r41_clean_signoff
 ===  =================  ================  ========  ========  ======  ========  ===  =============  ==========  =============================
 
 (*) from a trial global route of the top after placement, made on a scratch
@@ -144,7 +145,15 @@ their ports and the egress load muxes at their loads: +75.6 ps placed,
 route with 0 violations on the R36 grid, and one ECO pass took it to
 +3.2 ps of setup at SS and +2.8 ps of hold at FF with 0 markers on the
 flow's extraction; it has not been signed off. Its cell count and area are
-those of the global route.
+those of the global route. R41 ran ``make signoff`` from a clean checkout at
+``9c5571c`` through both levels: the partition passed again, and the top,
+built as R39 was, failed its sign-off only on three pending rows under which
+nothing failed any more and on its record. With those rows removed, a
+``--record`` run on the same layout gave the top's first SIGNOFF PASS (29
+checks, +2.6 ps of setup at SS, +2.9 ps of hold at FF, 1.94% static drop);
+a session stop had killed the ECO finish step, which make then skipped, and
+the own checks of flat timing, insertion, correlation and the top's margins
+failed. The figures of R41 are those of its final stage and sign-off.
 
 2. Known weaknesses of the checks
 =================================
@@ -203,13 +212,12 @@ not yet answered.
   without stopping.
 - The ECO stage's count of non-default-rule spacing markers was seen to
   reject a made-up marker once, by hand, and no repository test repeats it.
-- The ECO stage's split of slow wires (``repair(eco_split_buffer)``) was
-  judged only on the Steiner estimate of an own session on R32's third pass
-  (43 ps at the pin); no routed and extracted top has run it (R37).
+- The ECO stage's split of slow wires (``repair(eco_split_buffer)``) split
+  13 wires in R41, whose sign-off found no pin over the slew limit; no test
+  holds the split's own result.
 - The tree stage balances the four partition clock pins on placement
-  estimates. R32's routed pins spread 8 ps more than its estimate between
-  two pins that the estimate read alike, and no routed top has the balance
-  yet (R37).
+  estimates. Routed and extracted in R41, the top's drivers of the pins read
+  183.2 to 191.7 ps at SS, and the flat skew 97.9 ps passes by 2.1 ps.
 - The partition's share in the flat tree (``check-insertion``, level flat)
   takes the arrival at the top's driver of each partition clock pin for the
   pin's, since a hierarchical pin holds none, so the 3 um of wire to the pin
@@ -225,3 +233,15 @@ not yet answered.
   muxes were judged on the placed slack and on one global route; the
   detailed placement may shift them again, and no check holds their
   positions (R39).
+- ``check-correlation`` times the global-route database (5_grt) against the
+  final database, which holds the ECO stage's changes. On the routed
+  database before the ECO stage, timed against its own extraction in an own
+  session, the top read 83 of 1,000 endpoints outside 30 ps with a mean of
+  +12.0 ps and the partition 7 outside (R41), so the miss is not the ECO's
+  alone.
+- The ECO and final stages' running marks (``ae25f0c``) have not yet been
+  seen at work on a stopped stage. R42 set the top's mark by hand before
+  make started, and no test in the repository repeats it.
+- The top's ECO stage stopped on DRT-1231 at scan pins of untouched flops
+  in R39 and R41; each stop costs a route of the changed nets, and the
+  cause is not fixed.

@@ -91,7 +91,8 @@ static drop                       VDD 1.87% (13.1 mV at ``u_partition0``),      
 power                             736.0 mW, each partition at 171.4 mW            --
 slew, SS                          0.297 ns worst, 0 pins over                     0.32 ns
 clock-pin slew, TT                46.9 ps                                         60 ps
-port-register skew, SS            35.3 ps on ``core_clk``, 14.1 ps on ``ctrl_clk``  47.2, 94.3 ps
+port-register skew, SS            35.3 ps on ``core_clk``                         47.2 ps
+                                  14.1 ps on ``ctrl_clk``                         94.3 ps
 router violations, shorts, opens  0, 0, 0
 DRC                               0 (deck on 219 of 1,092 windows)
 ================================  ==============================================  =============

@@ -190,9 +190,6 @@ not yet answered.
 - The stage-margin check reads the flow's summary reports. The routed stage
   counts only when its summary names OpenRCX parasitics, which the final
   stage writes since R30.
-- The top's scan flush of R15 used the partition's routed database of R12
-  for its netlist, not its final database, which a later ECO trial
-  overwrote.
 - The correlation check compares extraction with global-route parasitics,
   which misread the nets that cross the partitions (R15).
 - The partition's correlation misses on the slice 6 and 7 ``scaled_beat``

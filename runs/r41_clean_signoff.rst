@@ -124,6 +124,10 @@ Check                      Result                                               
 ``check-scan-top``
 =========================  ==========================================================  =======
 
+The top's scan flush read the partition's final database of the same run
+(``build/rebuild_partition/6_final.odb``, 3,961 scan flops) with the top's
+(11,810) and found all 20 chains intact.
+
 ``make signoff`` ended with ``2 steps failed`` (the top's sign-off and
 ``checks``).
 

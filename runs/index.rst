@@ -51,7 +51,9 @@ R36  imber_ecr          grid trial        --        --        --      --        
 R37  imber_ecr          global route      +26.7     0         +8.7    118 (+)   --   52,935         8,981       r37_top_grid_route
 R38  rebuild_partition  sign-off (clean)  +11.8     0         +4.3    0         0    31,480         4,509       r38_clean_partition_split
 R39  imber_ecr          ECO stage         +3.2      0         +2.8    0         0    52,423         8,850       r39_top_egress_pairs
+R40  imber_ecr          detailed route    -5.4 (#)  -7.4      -1.1    0         0    52,498         8,857       r40_top_bit_gates
 R41  both               sign-off (clean)  +2.6      0         +2.9    0         0    52,938         8,941       r41_clean_signoff
+R42  both               clock tree        +40.2     0         +10.0   --        --   51,955         8,788       r42_clean_signoff_b942a36
 ===  =================  ================  ========  ========  ======  ========  ===  =============  ==========  =============================
 
 (*) from a trial global route of the top after placement, made on a scratch
@@ -59,6 +61,8 @@ copy of the flow, not by the committed flow. (**) including the 16 macros; its
 slack is not reported at synthesis. (***) at synthesis. (****) at placement,
 before the tree. (+) after three extra iterations in an own session; R37's
 stage did not converge and was stopped, and its slack is that after the tree.
+(#) extracted with OpenRCX before the ECO stage's repair; the global route
+read +0.5 ps.
 Area is the area of standard cells, without macros and partitions.
 
 The partition has been routed, streamed to GDS and through full sign-off
@@ -153,7 +157,16 @@ nothing failed any more and on its record. With those rows removed, a
 checks, +2.6 ps of setup at SS, +2.9 ps of hold at FF, 1.94% static drop);
 a session stop had killed the ECO finish step, which make then skipped, and
 the own checks of flat timing, insertion, correlation and the top's margins
-failed. The figures of R41 are those of its final stage and sign-off.
+failed. The figures of R41 are those of its final stage and sign-off. R40
+put each egress bit's two gates at its output register and met the top's
+placed and tree margins (+85.0 and +40.2 ps); its detailed route had 0
+violations and read -5.4 ps before the ECO stage, whose route was still
+going when this was written. In a scratch copy with a layer R and C fit of
+the top's own, the same flow placed the top at +41.1 ps, and +75.5 ps with
+the output registers at their ports. R42 ran ``make signoff`` again in
+R41's clone at ``435bb56``: the partition passed again, the top reproduced
+R40's placed and tree figures, and the run was stopped in the top's global
+route.
 
 2. Known weaknesses of the checks
 =================================

@@ -51,9 +51,17 @@ its figure.
   +75.6 ps placed against +85, +35.6 ps after the tree against +40).
 - **The stage margins are met on the flow of `b942a36`** (R40): each egress
   bit's two gates stand at its register, and the top reads +85.0 ps placed,
-  +40.2 ps after the tree and +0.5 ps on the global route with no overflow.
-  R40 was in its ECO stage when this was written, and a clean `make
-  signoff` at `435bb56` (R42) had started.
+  +40.2 ps after the tree and +0.5 ps on the global route with no overflow;
+  its detailed route had 0 violations and read -5.4 ps before the ECO
+  stage, which was still running when this was written. `make signoff` in
+  R41's clone at `435bb56` (R42) passed the partition again and reproduced
+  these figures, and was stopped in the top's global route.
+- **The top has no layer R and C fit of its own.** Its estimates use the
+  platform's values, which read its M7 nets at 0.77 of their extracted C.
+  With a fit of R41's extraction in a scratch copy, the flow of `b942a36`
+  placed the top at +41.1 ps, because global placement then put some egress
+  output registers far from their ports; with those registers at their
+  ports it read +75.5 ps (R40, section 5). None of this is in the flow yet.
 - The egress merges the four drains in two kept pairs (R39), proved
   equivalent to the old four-way merge (`make check-rtl-equiv`), so that the
   top's global route converges on the R36 grid. The RTL is frozen at

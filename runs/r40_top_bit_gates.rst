@@ -107,3 +107,17 @@ the output registers at their ports, the worst placed path moves to the
 egress grant copies, reached from ``u_partition0/out_valid`` through 17
 loads of one buffer at 135 ps of slew. None of these scratch changes is in
 the repository.
+
+The first scratch variant went on to the tree and clock-tree stages. The
+clock-tree stage read -72.6 ps of setup at SS before its repair, and then
+stopped on its own check of the constraints: two
+registers of the job table (``u_job_table.entry_k[54]_reg``,
+``u_job_table.entry_lost[218]_reg``) had no clock, and the enable of the
+clock-gate clone ``u_job_table.gen_entry[50].u_gate.u_icg_clone6`` was
+unconstrained::
+
+    FLOW-ERROR check_setup lists 10 objects, see .../reports/4_cts_check_setup.rpt
+
+A placement other than the repository's thus leaves a clone of a job-table
+clock gate without its clock after the clock-tree stage. The cause was not
+found in this session.

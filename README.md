@@ -48,7 +48,9 @@ its figure.
   in the flat tree, where the flat insertion of 420.9 ps and skew of 97.9 ps
   pass); correlation (`check-correlation`: partition 13 and top 92 of 1,000
   endpoints outside 30 ps); and the top's stage margins (`check-margins`:
-  +75.6 ps placed against +85, +35.6 ps after the tree against +40).
+  +75.6 ps placed against +85, +35.6 ps after the tree against +40). The
+  correlation and margin record, `doc/correlation_margins.rst`, holds these
+  figures of R41 until a release takes them again.
 - **The stage margins are met on the flow of `b942a36`** (R40): each egress
   bit's two gates stand at its register, and the top reads +85.0 ps placed,
   +40.2 ps after the tree and +0.5 ps on the global route with no overflow;

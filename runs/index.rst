@@ -255,8 +255,8 @@ not yet answered.
 - The top's ECO stage stopped on DRT-1231 at scan pins of untouched flops
   in R39 and R41; each stop costs a route of the changed nets, and the
   cause is not fixed.
-- In a scratch copy with another placement of the top (R40, section 5),
-  the clock-tree stage left two job-table registers without a clock behind
-  a clone of their clock gate; the stage's own check stopped it, and the
-  cause is not found. Only the repository's placements have passed that
-  stage.
+- In two scratch copies with a layer fit of the top's own (R40, section
+  5), the clock-tree stage left job-table registers without a clock behind
+  the same clone of their clock gate; the stage's own check stopped it, and
+  the cause is not found. Only the repository's set-up has passed that
+  stage on the top.

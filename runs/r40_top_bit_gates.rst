@@ -108,9 +108,10 @@ egress grant copies, reached from ``u_partition0/out_valid`` through 17
 loads of one buffer at 135 ps of slew. None of these scratch changes is in
 the repository.
 
-The first scratch variant went on to the tree and clock-tree stages. The
-clock-tree stage read -72.6 ps of setup at SS before its repair, and then
-stopped on its own check of the constraints: two
+The first and the third scratch variants went on to the tree and
+clock-tree stages. The first read -72.6 ps of setup at SS in the clock-tree
+stage before its repair. Both then stopped on the stage's own check of the
+constraints, on the same clock-gate clone; in the first, two
 registers of the job table (``u_job_table.entry_k[54]_reg``,
 ``u_job_table.entry_lost[218]_reg``) had no clock, and the enable of the
 clock-gate clone ``u_job_table.gen_entry[50].u_gate.u_icg_clone6`` was
@@ -118,6 +119,6 @@ unconstrained::
 
     FLOW-ERROR check_setup lists 10 objects, see .../reports/4_cts_check_setup.rpt
 
-A placement other than the repository's thus leaves a clone of a job-table
-clock gate without its clock after the clock-tree stage. The cause was not
+With the scratch's layer values, the clock-tree stage thus leaves a clone
+of a job-table clock gate without its clock. The cause was not
 found in this session.

@@ -160,8 +160,9 @@ the own checks of flat timing, insertion, correlation and the top's margins
 failed. The figures of R41 are those of its final stage and sign-off. R40
 put each egress bit's two gates at its output register and met the top's
 placed and tree margins (+85.0 and +40.2 ps); its detailed route had 0
-violations and read -5.4 ps before the ECO stage, whose route was still
-going when this was written. In a scratch copy with a layer R and C fit of
+violations and read -5.4 ps before the ECO stage, whose first pass left
+-0.3 ps at SS and +2.1 ps of hold at FF after three DRT-1231 restarts; its
+second pass was still running when this was written. In a scratch copy with a layer R and C fit of
 the top's own, the same flow placed the top at +41.1 ps, and +75.5 ps with
 the output registers at their ports. R42 ran ``make signoff`` again in
 R41's clone at ``435bb56``: the partition passed again, the top reproduced
@@ -253,7 +254,7 @@ not yet answered.
   seen at work on a stopped stage. R42 set the top's mark by hand before
   make started, and no test in the repository repeats it.
 - The top's ECO stage stopped on DRT-1231 at scan pins of untouched flops
-  in R39 and R41; each stop costs a route of the changed nets, and the
+  in R39, R40 (three times) and R41; each stop costs a route of the changed nets, and the
   cause is not fixed.
 - In two scratch copies with a layer fit of the top's own (R40, section
   5), the clock-tree stage left job-table registers without a clock behind

@@ -71,9 +71,16 @@ The first ECO pass changed 540 cells and routed their 965 nets again. Its
 first route stopped on DRT-1231 at ``u_job_table.entry_lost[188]_reg/SI``,
 a scan pin of an untouched flop, and the stage routed again after that net
 lost its wires.
-Its second route stopped on DRT-1231 at ``in_data[1195]_reg/D``, and the
-third route was under way when this record was written (03:50), so R40 has
-no ECO result, final stage or sign-off yet.
+Its second route stopped on DRT-1231 at ``in_data[1195]_reg/D`` and its
+third at ``u_ingress.head[27]_reg/SI``, the pin of R39's and R41's stops;
+the fourth route ended, and the finish step's marker round took the wires
+of 1,679 nets and routed them to 0 violations. Extracted again, the first
+pass read **-0.3 ps of setup at SS** (from ``u_partition0`` to
+``rebuilt_data[488]_reg/D``) and **+2.1 ps of hold at FF** (+16.8 ps at
+SS), with 0 markers, no scan-enable pin over its limits and 0 antenna
+nets; it split 18 slow wires. ``scripts/eco_open.py`` read the setup as
+open and the second pass started at 05:50; it was still running at the end
+of the session, so R40 has no final stage or sign-off.
 
 5. The top with a layer R and C fit of its own
 ==============================================

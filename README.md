@@ -55,7 +55,8 @@ its figure.
   bit's two gates stand at its register, and the top reads +85.0 ps placed,
   +40.2 ps after the tree and +0.5 ps on the global route with no overflow;
   its detailed route had 0 violations and read -5.4 ps before the ECO
-  stage, which was still running when this was written. `make signoff` in
+  stage, whose first pass left -0.3 ps at SS and +2.1 ps of hold at FF with
+  0 markers; its second pass was still running when this was written. `make signoff` in
   R41's clone at `435bb56` (R42) passed the partition again and reproduced
   these figures, and was stopped in the top's global route.
 - **The top has no layer R and C fit of its own.** Its estimates use the

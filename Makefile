@@ -51,7 +51,7 @@ endef
 
 TECH           := build/tech/tech.tcl build/tech/yosys.tcl
 
-build/tech/tech.stamp: FORCE flow/tech/make_tech.tcl flow/tech/layer_rc.tcl $(FLOW_HOME)/platforms/asap7/setRC.tcl $(FLOW_HOME)/platforms/asap7/config.mk
+build/tech/tech.stamp: FORCE flow/tech/make_tech.tcl flow/tech/layer_rc_rebuild_partition.tcl flow/tech/layer_rc_imber_ecr.tcl $(FLOW_HOME)/platforms/asap7/setRC.tcl $(FLOW_HOME)/platforms/asap7/config.mk
 	$(stamp)
 
 $(TECH) &: build/tech/tech.stamp

@@ -46,7 +46,12 @@ reports in ``shift`` show the gated registers as unclocked. Sign-off times them.
 ==========================
 
 Every input, the clock ports included, is driven by a ``BUFx4_ASAP7_75t_R``
-and every output carries 4 fF. The flow writes the partition's timing views
+and every output carries 4 fF, with one exception: the partition's ``core_clk``
+is driven by a ``BUFx16f_ASAP7_75t_SL``, the cell of the top's trunk buffer
+that stands 3 um below each partition's clock pin. With the ``BUFx4``, the
+routed partition alone read 253.2 ps of insertion at SS against its 250 ps
+share (R41), and 230.0 ps with the trunk's cell in an own timing session on the
+same layout. The flow writes the partition's timing views
 with ``::writing_views`` set to 1, which leaves out the drivers. A view written
 with them would carry the driver's delay in every arc, and the top would count
 it twice. The derates are listed in the following table.
@@ -208,14 +213,14 @@ The first split gave ``core_rst_n`` 720 ps, ``in_coef`` 650 ps and
 had margin to spare, so 50 to 100 ps of each budget were moved inside. The
 measured figures are listed in the following table.
 
-=============  ===========  ====================================  ============  ===========  ===========
-Port           First split  Inside slack at the first split       Outside part  New budget   Outside
-               (ps)         (ps, SS)                              (ps)          (ps)         margin (ps)
-=============  ===========  ====================================  ============  ===========  ===========
-``core_rst_n`` 720          -6.2 routed, flow extraction (R12)    138 to 307    620          313
-``in_coef``    650          -0.5 after the tree (R20 trial)       392 to 482    600          118
-``out_ready``  520          +19.4 after the tree (R20 trial)      386 (est.)    480          94
-=============  ===========  ====================================  ============  ===========  ===========
+==============  ===========  ====================================  ============  ===========  ===========
+Port            First split  Inside slack at the first split       Outside part  New budget   Outside
+                (ps)         (ps, SS)                              (ps)          (ps)         margin (ps)
+==============  ===========  ====================================  ============  ===========  ===========
+``core_rst_n``  720          -6.2 routed, flow extraction (R12)    138 to 307    620          313
+``in_coef``     650          -0.5 after the tree (R20 trial)       392 to 482    600          118
+``out_ready``   520          +19.4 after the tree (R20 trial)      386 (est.)    480          94
+==============  ===========  ====================================  ============  ===========  ===========
 
 The outside parts of ``core_rst_n`` and ``in_coef`` were measured on the
 placed top (R11). The figure for ``out_ready`` is the estimate of section 5.2,

@@ -1097,13 +1097,18 @@ written, but no stage reads it yet.
 13.3 Fitted layer R and C
 -------------------------
 
-``flow/tech/layer_rc.tcl`` holds the per-layer R and C that ``make fit-rc``
-(``scripts/fit_layer_rc.py``) fits to OpenRCX extraction of the partition's
-final database. ``make_tech.tcl`` writes them as ``tech(rc,rebuild_partition)``
-beside the platform's ``tech(rc)``, and a block with a set of its own estimates
-with it, so the partition uses the fit and the top keeps the platform's values
-until it has a fit of its own. Run R20 estimated with the fit of 8,456 nets of
-run R12 and fitted its own 7,650 nets again. The fit of R12 is compared with
+``flow/tech/layer_rc_rebuild_partition.tcl`` and
+``flow/tech/layer_rc_imber_ecr.tcl`` hold the per-layer R and C that ``make
+fit-rc RC_BLOCK=<level>`` (``scripts/fit_layer_rc.py``) fits to OpenRCX
+extraction of that level's final database. ``make_tech.tcl`` writes them as
+``tech(rc,rebuild_partition)`` and ``tech(rc,imber_ecr)`` beside the platform's
+``tech(rc)``, and a block with a set of its own estimates with it. Both sets
+were fitted on the final databases of run R41: the partition's on 8,707 nets,
+starting from the fit of R20, the top's on 25,646 nets, starting from the
+platform's values. Before, the top estimated with the platform's values, and
+its M7 nets extracted at 1.30 times their estimated C (median), its M3 nets at
+1.11 times. Run R20 estimated with the fit of 8,456 nets of run R12 and fitted
+its own 7,650 nets again. The fit of R12 is compared with
 the platform's values in the following table (R in ohm/um, C in fF/um).
 
 ===========  ==========  ==========  ==========  ==========  =========

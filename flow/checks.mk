@@ -192,19 +192,22 @@ check-top-grid-bad:
 # Layer R and C fitted to extraction
 # ------------------------------------------------------------------------------
 
-# The partition estimates with the values of flow/tech/layer_rc.tcl, so the
-# fit starts from them and writes them again.
+# Each level estimates with the values of flow/tech/layer_rc_<level>.tcl, so
+# the fit starts from them and writes them again. The top's first fit, of
+# R41, started from the platform's values.
 
-RC_INPUT       ?= build/rebuild_partition/$(FINAL_STAGE).odb
-RC_RUN         ?= the partition's final database
+RC_BLOCK       ?= rebuild_partition
+RC_INPUT       ?= build/$(RC_BLOCK)/$(FINAL_STAGE).odb
+RC_RUN         ?= the final database of $(RC_BLOCK)
+RC_FILE        := flow/tech/layer_rc_$(RC_BLOCK).tcl
 
 fit-rc:
-	@mkdir -p $(CHECK_DIR)/layer_rc
-	CHECK_INPUT=$(RC_INPUT) OUTPUT=$(CHECK_DIR)/layer_rc/nets.csv \
-	  $(OPENROAD_CHECK) scripts/layer_rc_data.tcl > $(CHECK_DIR)/layer_rc/extract.log 2>&1 \
-	  || { tail -n 2 $(CHECK_DIR)/layer_rc/extract.log; exit 1; }
-	$(PYTHON_EXE) scripts/fit_layer_rc.py $(CHECK_DIR)/layer_rc/nets.csv flow/tech/layer_rc.tcl \
-	  --source $(RC_INPUT) --run "$(RC_RUN)" --out flow/tech/layer_rc.tcl | tee $(CHECK_DIR)/layer_rc/fit.rpt
+	@mkdir -p $(CHECK_DIR)/layer_rc_$(RC_BLOCK)
+	CHECK_INPUT=$(RC_INPUT) OUTPUT=$(CHECK_DIR)/layer_rc_$(RC_BLOCK)/nets.csv \
+	  $(OPENROAD_CHECK) scripts/layer_rc_data.tcl > $(CHECK_DIR)/layer_rc_$(RC_BLOCK)/extract.log 2>&1 \
+	  || { tail -n 2 $(CHECK_DIR)/layer_rc_$(RC_BLOCK)/extract.log; exit 1; }
+	$(PYTHON_EXE) scripts/fit_layer_rc.py $(CHECK_DIR)/layer_rc_$(RC_BLOCK)/nets.csv $(RC_FILE) \
+	  --source $(RC_INPUT) --run "$(RC_RUN)" --out $(RC_FILE) | tee $(CHECK_DIR)/layer_rc_$(RC_BLOCK)/fit.rpt
 
 # A placed database has no routed wire to fit to
 fit-rc-bad:

@@ -236,6 +236,13 @@ proc clock_clusters {iterms size {span 0}} {
 # a gated tree that spans a strip, so the gate is clocked by the depth of
 # that tree ahead of its registers and its enable crosses the strip. Returns
 # the number of copies added.
+#
+# No two gates stand on one point. On a scratch top placement after R41 the
+# copies of job-table entries 49 and 50 had clusters with the same centre and
+# stood on one point, and the tree builder covered 284 of the 285 sinks of
+# their tap net: entry 50's copy was left without a clock. A gate whose point
+# is taken moves east by its own width until it finds a free one, and
+# legalization then places it.
 proc clock_clone_gates {net size cell {span 0}} {
   set block  [ord::get_db_block]
   set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -244,6 +251,8 @@ proc clock_clone_gates {net size cell {span 0}} {
     flow_fail "no clock gate cell $cell"
   }
   set added  0
+  set taken  [dict create]
+  set moved  0
   foreach iterm [clock_loads $net] {
     set gate [$iterm getInst]
     if {![clock_is_gate $gate]} {
@@ -277,11 +286,20 @@ proc clock_clone_gates {net size cell {span 0}} {
         incr added
       }
       lassign [clock_mean_point $cluster] x y
-      $copy setLocation [expr {round($x * $dbu - [$master getWidth] / 2.0)}] \
-        [expr {round($y * $dbu - [$master getHeight] / 2.0)}]
+      set copy_x [expr {round($x * $dbu - [$master getWidth] / 2.0)}]
+      set copy_y [expr {round($y * $dbu - [$master getHeight] / 2.0)}]
+      if {[dict exists $taken "$copy_x $copy_y"]} {
+        incr moved
+      }
+      while {[dict exists $taken "$copy_x $copy_y"]} {
+        incr copy_x [$master getWidth]
+      }
+      dict set taken "$copy_x $copy_y" 1
+      $copy setLocation $copy_x $copy_y
       $copy setPlacementStatus PLACED
       incr index
     }
   }
+  puts "FLOW-CLOCK [$net getName]: $moved clock gates moved off a point that another gate held"
   return $added
 }

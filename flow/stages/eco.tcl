@@ -161,8 +161,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # The repair keeps 5 ps of setup and hold, since sign-off extracts again and
-# read 7.7 ps better setup than the flow on the reset path of R12.
+# read 7.7 ps better setup than the flow on the reset path of R12. A block
+# may keep more setup (repair(eco_setup_margin_ps)).
 set eco_margin_ps 5
+set eco_setup_margin_ps $eco_margin_ps
+if {[info exists repair(eco_setup_margin_ps)]} {
+  set eco_setup_margin_ps $repair(eco_setup_margin_ps)
+}
 # Slew and capacitance are repaired on the extracted wires, with scan_en freed from
 # its case analysis so that its tree is repaired too: global-route
 # parasitics left scan_en at 0.338 ns on 13 gate-copy pins of the partition
@@ -181,7 +186,7 @@ set eco_margin_ps 5
 # to a BUFx12f, and the SPEF read again confirmed its +9.1 ps.
 set setup_first [expr {[info exists repair(eco_setup_first)] && $repair(eco_setup_first)}]
 if {$setup_first} {
-  repair_setup $eco_margin_ps
+  repair_setup $eco_setup_margin_ps
   # The setup repair leaves the resizer on global-route trees, from which
   # repair_design then stopped with RSZ-0074 on a slew buffer's net (R32,
   # third pass), so the estimate and the SPEF are loaded as at the start
@@ -198,7 +203,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 25 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 if {!$setup_first} {
-  repair_setup $eco_margin_ps
+  repair_setup $eco_setup_margin_ps
 }
 repair_hold $eco_margin_ps
 repair_shift_hold $block $eco_margin_ps

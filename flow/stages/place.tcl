@@ -273,6 +273,86 @@ proc place_at_load_median {inst loads} {
   $inst setPlacementStatus PLACED
 }
 
+# Unfixed cells of a list to one point, for the legalizer to spread. Returns
+# how many moved.
+proc move_cells_to {insts x y} {
+  set moved 0
+  foreach inst $insts {
+    if {[$inst isFixed]} {
+      continue
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  return $moved
+}
+
+# The first output pin of a cell, or "" if it has none
+proc output_iterm {inst} {
+  return [lindex [lmap iterm [$inst getITerms] {
+    expr {[$iterm isOutputSignal] ? $iterm : [continue]}
+  }] 0]
+}
+
+# Each output port whose name matches place(port_registers) takes the cells
+# that drive it, up to three and ending in a register, to its own height and
+# 6 um inside its edge; the legalizer then puts them beside each other.
+# With the top's own layer fit, global placement left rebuilt_data[31]_reg
+# at x = 15.5 um in the south-west corner, its port on the east edge, and
+# the stage closed at +41.1 ps against the margin of 85 (scratch placement
+# after R41); with the registers at their ports it closed at +75.5 ps.
+if {[info exists place(port_registers)]} {
+  set moved_registers 0
+  foreach bterm [$block_db getBTerms] {
+    set matched 0
+    foreach pattern $place(port_registers) {
+      if {[string match $pattern [$bterm getName]]} {
+        set matched 1
+      }
+    }
+    if {!$matched || [$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set net [$bterm getNet]
+    set chain {}
+    for {set depth 0} {$depth < 3} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set inst [$driver getInst]
+      lappend chain $inst
+      if {[$inst findITerm CLK] ne "NULL"} {
+        break
+      }
+      set input [lindex [lmap iterm [$inst getITerms] {
+        expr {[$iterm isInputSignal] ? $iterm : [continue]}
+      }] 0]
+      if {$input eq "" || [$input getNet] eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+    if {![llength $chain] || [[lindex $chain end] findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set die  [$block_db getDieArea]
+    set unit [$block_db getDbUnitsPerMicron]
+    set x    [expr {min(max($port_x, [$die xMin] + 3 * $unit), [$die xMax] - 6 * $unit)}]
+    incr moved_registers [move_cells_to $chain $x $port_y]
+  }
+  puts "FLOW $moved_registers cells of place(port_registers) at their ports"
+}
+
 if {[info exists place(select_ports)]} {
   set moved_selects 0
   set moved_buffers 0
@@ -287,9 +367,7 @@ if {[info exists place(select_ports)]} {
       if {[[$gate getMaster] isBlock] || [$gate isFixed]} {
         continue
       }
-      set output [lindex [lmap iterm [$gate getITerms] {
-        expr {[$iterm isOutputSignal] ? $iterm : [continue]}
-      }] 0]
+      set output [output_iterm $gate]
       if {$output eq "" || [$output getNet] eq "NULL"} {
         continue
       }
@@ -297,16 +375,9 @@ if {[info exists place(select_ports)]} {
       if {[llength $loads] < $place(select_loads)} {
         continue
       }
-      place_at_load_median $gate $loads
       lappend select_gates $gate
-      incr moved_selects
-      foreach buffer $buffers {
-        place_at_load_median $buffer [lindex [loads_through_buffers [[$buffer findITerm Y] getNet]] 0]
-        incr moved_buffers
-      }
     }
   }
-  puts "FLOW $moved_selects gates of place(select_ports) and $moved_buffers of their buffers at the median of their loads"
 
   # Each load of such a gate that reaches a register's D pin through one
   # further gate at most, on nets of one load, moves onto that register with
@@ -314,24 +385,21 @@ if {[info exists place(select_ports)]} {
   # placement left the two gates of each egress bit between the register
   # and the bit's skid mux: on the port's path to rebuilt_data[4]_reg the
   # NOR2 stood 52 um from its AO21 and the AO21 47 um from the register
-  # (R39, +75.6 ps after placement against the margin of 85). With the 1,683
-  # bit gates at their registers the stage closed at +85.0 ps and +40.2 ps
+  # (R39, +75.6 ps after placement against the margin of 85). With the 1,122
+  # bit gates at their registers (1,683 moves, a gate counted once for each
+  # load that it reaches) the stage closed at +85.0 ps and +40.2 ps
   # after the tree (R40); the wire moves to the skid mux's output, on the
   # path from the partitions, which had the slack.
   set moved_bits 0
   foreach gate $select_gates {
-    set output [lindex [lmap iterm [$gate getITerms] {
-      expr {[$iterm isOutputSignal] ? $iterm : [continue]}
-    }] 0]
+    set output [output_iterm $gate]
     lassign [loads_through_buffers [$output getNet]] loads
     foreach load $loads {
       set chain [list [$load getInst]]
       set register ""
       while {[llength $chain] <= 2} {
         set last [lindex $chain end]
-        set out [lindex [lmap iterm [$last getITerms] {
-          expr {[$iterm isOutputSignal] ? $iterm : [continue]}
-        }] 0]
+        set out [output_iterm $last]
         if {$out eq "" || [$out getNet] eq "NULL"} {
           break
         }
@@ -349,18 +417,24 @@ if {[info exists place(select_ports)]} {
       if {$register eq "" || [[$register getMaster] isBlock]} {
         continue
       }
-      lassign [$register getLocation] reg_x reg_y
-      foreach inst $chain {
-        if {[$inst isFixed]} {
-          continue
-        }
-        $inst setLocation $reg_x $reg_y
-        $inst setPlacementStatus PLACED
-        incr moved_bits
-      }
+      incr moved_bits [move_cells_to $chain {*}[$register getLocation]]
     }
   }
   puts "FLOW $moved_bits bit gates of place(select_ports) at their registers"
+
+  # The gates and their buffers then move to the median of their loads, which
+  # now stand at their registers
+  foreach gate $select_gates {
+    set output [output_iterm $gate]
+    lassign [loads_through_buffers [$output getNet]] loads buffers
+    place_at_load_median $gate $loads
+    incr moved_selects
+    foreach buffer $buffers {
+      place_at_load_median $buffer [lindex [loads_through_buffers [[$buffer findITerm Y] getNet]] 0]
+      incr moved_buffers
+    }
+  }
+  puts "FLOW $moved_selects gates of place(select_ports) and $moved_buffers of their buffers at the median of their loads"
 }
 
 # ------------------------------------------------------------------------------

@@ -202,10 +202,14 @@ proc read_rc_lines {path} {
   return $lines
 }
 
-# The top keeps the platform's fitted values. The partition takes the values
-# fitted to OpenRCX extraction of its own routed database (make fit-rc).
+# Each level takes the values fitted to OpenRCX extraction of its own routed
+# database (make fit-rc RC_BLOCK=...), from flow/tech/layer_rc_<level>.tcl.
+# The platform's values stay as tech(rc) for any other block.
 set rc_lines     [read_rc_lines $platform/setRC.tcl]
-set block_rc     [dict create rebuild_partition [read_rc_lines $project/flow/tech/layer_rc.tcl]]
+set block_rc     [dict create]
+foreach block {rebuild_partition imber_ecr} {
+  dict set block_rc $block [read_rc_lines $project/flow/tech/layer_rc_$block.tcl]
+}
 
 # ------------------------------------------------------------------------------
 # OpenROAD set-up

@@ -146,6 +146,12 @@ set repair(eco_setup_first)    1
 # within the limit, and three passes left it at 0.334 ns (eco.tcl)
 set repair(eco_split_buffer)   BUFx6f_ASAP7_75t_R
 
+# The ECO stage keeps 10 ps of setup. The top's sign-off times each
+# partition by its Liberty view, and flat timing of the same layout read the
+# path from u_partition0/out_valid to rebuilt_data[473]_reg 3.7 ps worse than
+# that view (R41: +2.6 ps in sign-off, -1.1 ps flat)
+set repair(eco_setup_margin_ps) 10
+
 # ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
@@ -164,3 +170,7 @@ set route(empty_layer)         M8
 # M7 takes no global route within this many um inside a partition's east and
 # west edges, where its pins stand 0.144 um apart on M4
 set route(pin_side_margin)     1.2
+
+# The egress output registers stand at their ports on the east edge, since
+# they capture rebuilt_ready on its 470 ps budget (place.tcl)
+set place(port_registers)      {rebuilt_data* rebuilt_job* rebuilt_index* rebuilt_offset* rebuilt_crc* rebuilt_error}

@@ -129,3 +129,15 @@ unconstrained::
 With the scratch's layer values, the clock-tree stage thus leaves a clone
 of a job-table clock gate without its clock. The cause was not
 found in this session.
+
+The cause was found in the next session. Both copies ``u_icg_clone6`` of
+job-table entries 49 and 50 stood on one point before the tree builder ran,
+on the tap net ``ctrl_clk_east0_gates``; the tree builder reported 285
+sinks on that net and covered 284, and entry 50's copy was the one without a
+net on its clock pin (an own probe after each step of the block's clock-tree
+script, on the scratch's placed database). Since ``d10a6dd`` a clock-gate
+copy whose point is taken moves east by its own width.
+
+R40's second ECO pass was stopped by the end of its session before its
+finish step, so R40 has no final stage and no sign-off. It is not resumed:
+the flow of ``d10a6dd`` changes the set-up of both levels.

@@ -13,30 +13,39 @@ at ``9c5571c``, whose own checks produced them (``check-correlation``,
 1. Estimated against extracted slack
 =====================================
 
-``check-correlation`` times two databases of the same run at the slow
-corner with the SDC of the functional mode:
+``check-correlation`` times the final database (``6_final.odb``) of a
+run twice at the slow corner, with the SDC of the functional mode, so that
+both sides read one netlist:
 
-* estimated: the global-route database (``5_grt.odb``), parasitics
-  estimated from its global routes with the layer R and C of the
-  technology set-up;
-* extracted: the final database (``6_final.odb``) with its OpenRCX SPEF
-  (``6_final.slow.spef``).
+* estimated: parasitics estimated from the database's global routes with
+  the layer R and C of the technology set-up, as the flow's stages
+  estimate (the ECO stage routes each net that it changes globally again,
+  so these are the routes of the final netlist);
+* extracted: its OpenRCX SPEF (``6_final.slow.spef``).
 
 The 1,000 endpoints are the worst by extracted slack. Targets: every one
 within 30 ps, mean offset under 10 ps (specification, section on
 correlation).
 
-=================  ===========  =======  =======================================================  =======
-Level              Outside 30   Mean     Largest (estimated - extracted)                          Verdict
-=================  ===========  =======  =======================================================  =======
-rebuild_partition  13 of 1,000  -3.4 ps  -80.6 ps, ``gen_slice[6].u_slice.scaled_beat[0]_reg/D``  FAIL
-imber_ecr          92 of 1,000  +9.4 ps  +54.5 ps, ``rebuilt_data[258]_reg/D``                    FAIL
-=================  ===========  =======  =======================================================  =======
+Until R41 the estimated side was the global-route database
+(``5_grt.odb``), ahead of the ECO stage, so that the stage's changes to the
+worst paths counted as differences. Both figures of R41 are listed; the
+second row of each level comes from the check's two scripts
+(``scripts/endpoint_slack.tcl``, ``scripts/correlation.py``) run by hand
+on R41's final database, as the check now runs them.
 
-The final database holds the ECO stage's changes, which the global-route
-database does not. Timed against the routed database before the ECO stage
-with that database's own extraction (``5_route.spef``), in an own session of
-the same check, the top read 83 of 1,000 outside with a mean of +12.0 ps
+=================  ===========  ===========  =======  =========================================================  =======
+Level              Estimated    Outside 30   Mean     Largest (estimated - extracted)                            Verdict
+=================  ===========  ===========  =======  =========================================================  =======
+rebuild_partition  ``5_grt``    13 of 1,000  -3.4 ps  -80.6 ps, ``gen_slice[6].u_slice.scaled_beat[0]_reg/D``    FAIL
+rebuild_partition  ``6_final``  3 of 1,000   -3.0 ps  +39.7 ps, ``gen_slice[6].u_slice.scaled_beat[30]_reg/D``   FAIL
+imber_ecr          ``5_grt``    92 of 1,000  +9.4 ps  +54.5 ps, ``rebuilt_data[258]_reg/D``                      FAIL
+imber_ecr          ``6_final``  79 of 1,000  +9.9 ps  +54.5 ps, ``rebuilt_data[258]_reg/D``                      FAIL
+=================  ===========  ===========  =======  =========================================================  =======
+
+Timed against the routed database before the ECO stage with that
+database's own extraction (``5_route.spef``), in an own session of the
+same check, the top read 83 of 1,000 outside with a mean of +12.0 ps
 (largest +52.6 ps, ``rebuilt_data[258]_reg/D``) and the partition 7 outside
 with a mean of -2.1 ps (largest +42.2 ps). The top's worst differences are
 egress bits, whose estimate reads about 50 ps more slack than their routed

@@ -90,9 +90,15 @@ check-insertion-bad:
 # Estimated against extracted slack
 # ------------------------------------------------------------------------------
 
-# Estimate: the global-routed database with its routes, as the flow's grt
-# stage times it. Extraction: the final database with its slow SPEF.
-ESTIMATE_DB    ?= build/$(BLOCK)/5_grt.odb
+# Both sides time the routed design, the final database, so that they read
+# one netlist. Estimate: its global routes with the set-up's layer R and C,
+# as the flow's stages estimate (the ECO stage routes every net that it
+# changes globally again, so the routes are those of the final netlist).
+# Extraction: its slow SPEF. With the global-route database (5_grt.odb) on
+# the estimated side, the ECO stage's changes to the worst paths counted as
+# differences: on R41's partition 13 of 1,000 endpoints read outside 30 ps
+# that way, and 3 on the final database.
+ESTIMATE_DB    ?= build/$(BLOCK)/$(FINAL_STAGE).odb
 EXTRACTED_DB   ?= build/$(BLOCK)/$(FINAL_STAGE).odb
 EXTRACTED_SPEF ?= build/$(BLOCK)/$(FINAL_STAGE).slow.spef
 

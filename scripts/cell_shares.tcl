@@ -4,31 +4,7 @@
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 
-set passed 0
-set failed 0
-
-proc verdict {ok name detail} {
-  if {$ok} {
-    incr ::passed
-    puts [format "PASS  %-30s %s" $name $detail]
-  } else {
-    incr ::failed
-    puts [format "FAIL  %-30s %s" $name $detail]
-  }
-}
-
-proc stop {message} {
-  verdict 0 "input" "could not run: $message"
-  puts "$::passed passed, $::failed failed"
-  exit 1
-}
-
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
+source [file join [file dirname [info script]] check_report.tcl]
 
 # ------------------------------------------------------------------------------
 # Input

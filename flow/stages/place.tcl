@@ -516,6 +516,17 @@ for {set pass 2} {$pass <= $passes} {incr pass} {
   detailed_placement
 }
 optimize_mirroring
+
+# A stage still short of its margin after the mirroring gets one more pass.
+# On the top with its own layer fit the last pass found no endpoint under
+# +85 ps, and after the mirroring the stage read +75.5 ps on the egress grant
+# copies; a pass on that database took them to +86.4 ps (scratch runs after
+# R41).
+estimate_parasitics -placement
+if {[time_ps [sta::worst_slack_cmd max]] < $setup_margin_ps} {
+  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
+  detailed_placement
+}
 check_placement -verbose
 
 # ------------------------------------------------------------------------------

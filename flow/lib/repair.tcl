@@ -67,8 +67,19 @@ proc leave_shift_mode {block pins} {
   read_constraints [constraints_file $block]
 }
 
+# The shift mode cannot see the functional setup. Every path of a clock has
+# the difference of the two modes' core_clk periods more setup slack in
+# shift than in the functional mode (the same uncertainty and derates; port
+# paths have less difference, as their shift budgets are larger), so the
+# repair keeps that much setup slack in shift, and no hold buffer takes a
+# path's functional setup below 0. Without it the shift repair buffered
+# paths that the functional repair had left for their setup: scan_in[3]
+# read -34.4 ps at SS after the partition's global route (d10a6dd), and
+# out_ready to the skid gate's copies -217.0 ps (093ce07).
 proc repair_shift_hold {block margin} {
+  set func_period [get_property [get_clocks core_clk] period]
   set pins [enter_shift_mode $block]
-  repair_hold $margin
+  set shift_period [get_property [get_clocks core_clk] period]
+  repair_hold $margin [expr {$shift_period - $func_period}]
   leave_shift_mode $block $pins
 }

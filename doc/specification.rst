@@ -792,6 +792,18 @@ margin. Without it the top's repair put a 46.7 ps buffer on the shared input
 segment of ``rebuilt_ready`` to lift one register's hold slack from 8.3 ps to
 the 10 ps margin (R32).
 
+The global-route and ECO stages also repair hold in the shift mode, which
+cannot see the functional setup. That repair keeps the difference of the two
+modes' ``core_clk`` periods (9,057 ps) as setup slack in the shift mode, so
+that no hold buffer takes a path's functional setup below 0: with the same
+uncertainty and derates, a path between registers has that much more setup
+slack in shift, and a port path less, since its shift budget is larger, so
+the margin covers both. Without
+it, the shift repair buffered paths that the functional repair had left for
+their setup, and the partition's global route read -34.4 ps at SS on
+``scan_in[3]`` (``d10a6dd``) and -217.0 ps on ``out_ready`` to the skid
+gate's copies (``093ce07``).
+
 The two segments add to 550 ps, to which the top's own sinks are balanced, and
 the remaining 45 ps cover the difference between the trial tree and the final
 one. The 67 macros have 131 clock pins, because each 64x64 macro has separate

@@ -31,14 +31,8 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Leave out the input drivers while timing views are written. The model would
 # otherwise carry the driver's delay into every arc, and the top adds it again.
-# The top drives each partition's core_clk pin from a BUFx16f_ASAP7_75t_SL
-# of its trunk, 3 um below the pin (the top's clock-tree script). With the
-# BUFx4 of the other inputs, the routed partition alone read 253.2 ps of
-# insertion at SS against its 250 ps share (R41), and 230.0 ps with the
-# trunk's buffer in an own timing session on the same layout.
 if {![info exists ::writing_views] || !$::writing_views} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-    set_driving_cell -lib_cell BUFx16f_ASAP7_75t_SL -pin Y [get_ports core_clk]
 }
 set_load 4 [all_outputs]
 

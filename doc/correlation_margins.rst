@@ -102,7 +102,7 @@ M6        1.19608E-02       1.77395E-01
 
 (partition fit of R20, from ``flow/tech/layer_rc.tcl``)
 
-After R41 both levels' fits of R41 went into the set-up, as
-``flow/tech/layer_rc_rebuild_partition.tcl`` and
-``flow/tech/layer_rc_imber_ecr.tcl`` (Imber-ECR specification, section 13.3).
-No run built with them is in this record yet.
+After R41 the top's fit of R41 went into the set-up as
+``flow/tech/layer_rc_imber_ecr.tcl``, and the partition's fit of R20 became
+``flow/tech/layer_rc_rebuild_partition.tcl`` (Imber-ECR specification,
+section 13.3). No run built with them is in this record yet.

@@ -156,10 +156,11 @@ went from 0 to 88,298 track-gcells, and the M7 resources of the whole top from
 Each Liberty view carries a ``min_clock_tree_path`` and a
 ``max_clock_tree_path`` arc on ``core_clk``. They are compared in the
 following table with the latency measured on the hand-off netlist and SPEF
-(rise, ps). "Routed" is the partition's own figure of R12, with the
-``BUFx4_ASAP7_75t_R`` driver that the SDC then gave the clock port and the 5%
-derate. The SDC now drives the partition's clock port with the top's trunk
-cell, ``BUFx16f_ASAP7_75t_SL`` (Imber-ECR constraints, section 3).
+(rise, ps). "Routed" is the partition's own figure of R12, with the SDC's
+``BUFx4_ASAP7_75t_R`` driver on the clock port and the 5% derate. The top
+drives the pin from a ``BUFx16f_ASAP7_75t_SL``, with which the routed
+partition of R41 read 230.0 ps at SS against 253.2 ps with the ``BUFx4``
+(Imber-ECR constraints, section 3).
 
 ========  ====================  ========================  ========================
 Corner    Liberty arcs          Pin to sinks, 5% derate   Routed (R12)
@@ -314,8 +315,7 @@ partition column, and the partition takes 302.2 ps as routed (R12), or
 
 A budget is the delay that the outside takes before an input or after an
 output, counted from the mean clock arrival of section 6.2. Every minimum delay
-is 0. Every input is driven by a ``BUFx4_ASAP7_75t_R``, the partition's
-``core_clk`` by a ``BUFx16f_ASAP7_75t_SL``, and every output carries
+is 0. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output carries
 4 fF. The budgets of both levels are listed in the following table, and their
 derivation is given in the Imber-ECR constraints, sections 4 and 5.
 

@@ -1114,13 +1114,18 @@ written, but no stage reads it yet.
 fit-rc RC_BLOCK=<level>`` (``scripts/fit_layer_rc.py``) fits to OpenRCX
 extraction of that level's final database. ``make_tech.tcl`` writes them as
 ``tech(rc,rebuild_partition)`` and ``tech(rc,imber_ecr)`` beside the platform's
-``tech(rc)``, and a block with a set of its own estimates with it. Both sets
-were fitted on the final databases of run R41: the partition's on 8,707 nets,
-starting from the fit of R20, the top's on 25,646 nets, starting from the
-platform's values. Before, the top estimated with the platform's values, and
+``tech(rc)``, and a block with a set of its own estimates with it. The top's
+set was fitted on 25,646 nets of run R41's final database, starting from the
+platform's values: before, the top estimated with the platform's values, and
 its M7 nets extracted at 1.30 times their estimated C (median), its M3 nets at
-1.11 times. Run R20 estimated with the fit of 8,456 nets of run R12 and fitted
-its own 7,650 nets again. The fit of R12 is compared with
+1.11 times. The partition keeps the fit of R20. Fitted again on 8,707 nets of
+R41's final partition, its values moved by at most 5% in C and 0.6% in R (the
+set-up's estimate read 0.99 of the extracted C, median over every net), and a
+partition built with that refit and with the top's trunk cell as its SDC's
+clock driver read +39.5 ps after the tree and -217.0 ps after the global
+route (runs at ``d10a6dd`` and ``093ce07``), so the set-up keeps the values
+under which the partition was signed off. Run R20 estimated with the fit of
+8,456 nets of run R12 and fitted its own 7,650 nets again. The fit of R12 is compared with
 the platform's values in the following table (R in ohm/um, C in fF/um).
 
 ===========  ==========  ==========  ==========  ==========  =========

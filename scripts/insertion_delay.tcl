@@ -6,6 +6,17 @@ set env(MODE) func
 set env(CLOCK_TREE_BUILT) 1
 source [file join [file dirname [info script]] timing_session.tcl]
 
+# The partition alone is timed as the top drives it. Its core_clk pin hangs
+# from a BUFx16f_ASAP7_75t_SL of the top's trunk, 3 um below the pin (the
+# top's clock-tree script), where its SDC drives every input, the clock
+# included, from a BUFx4_ASAP7_75t_R. With the SDC's driver the routed
+# partition of R41 read 253.2 ps at SS, with the trunk's cell 230.0 ps.
+set partition_clock_driver BUFx16f_ASAP7_75t_SL
+if {$level eq "partition"} {
+  set_driving_cell -lib_cell $partition_clock_driver -pin Y [get_ports core_clk]
+  puts "insertion_delay partition: core_clk driven by $partition_clock_driver, the top's trunk cell"
+}
+
 set report_dir [file normalize [setting REPORT_DIR $root/build/checks/insertion_delay]]
 file mkdir $report_dir
 

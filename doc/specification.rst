@@ -795,14 +795,15 @@ the 10 ps margin (R32).
 The global-route and ECO stages also repair hold in the shift mode, which
 cannot see the functional setup. That repair keeps the difference of the two
 modes' ``core_clk`` periods (9,057 ps) as setup slack in the shift mode, so
-that no hold buffer takes a path's functional setup below 0: with the same
-uncertainty and derates, a path between registers has that much more setup
-slack in shift, and a port path less, since its shift budget is larger, so
-the margin covers both. Without
-it, the shift repair buffered paths that the functional repair had left for
-their setup, and the partition's global route read -34.4 ps at SS on
-``scan_in[3]`` (``d10a6dd``) and -217.0 ps on ``out_ready`` to the skid
-gate's copies (``093ce07``).
+that no hold buffer that it adds takes a path's functional setup below 0:
+with the same uncertainty and derates, a path between registers has that
+much more setup slack in shift, and a port path less, since its shift budget
+is larger, so the margin covers both. It is a guard from that reasoning,
+added after the partition's global route read -34.4 ps at SS on
+``scan_in[3]`` behind six hold buffers (``d10a6dd``). A partition run with
+it (``c872474``) read the same -217.0 ps on ``out_ready`` to the skid
+gate's copies after its global route as the run without it (``093ce07``),
+so that miss had another cause.
 
 The two segments add to 550 ps, to which the top's own sinks are balanced, and
 the remaining 45 ps cover the difference between the trial tree and the final

@@ -71,11 +71,12 @@ proc leave_shift_mode {block pins} {
 # the difference of the two modes' core_clk periods more setup slack in
 # shift than in the functional mode (the same uncertainty and derates; port
 # paths have less difference, as their shift budgets are larger), so the
-# repair keeps that much setup slack in shift, and no hold buffer takes a
-# path's functional setup below 0. Without it the shift repair buffered
-# paths that the functional repair had left for their setup: scan_in[3]
-# read -34.4 ps at SS after the partition's global route (d10a6dd), and
-# out_ready to the skid gate's copies -217.0 ps (093ce07).
+# repair keeps that much setup slack in shift, and no hold buffer that it
+# adds may take a path's functional setup below 0. This is a guard from that
+# reasoning. It was added after the partition's global route read -34.4 ps
+# at SS on scan_in[3] behind six hold buffers (d10a6dd); the partition run
+# with it (c872474) read the same -217.0 ps on out_ready to the skid gate's
+# copies as the run without it (093ce07), so that miss came from elsewhere.
 proc repair_shift_hold {block margin} {
   set func_period [get_property [get_clocks core_clk] period]
   set pins [enter_shift_mode $block]

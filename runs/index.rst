@@ -244,20 +244,32 @@ not yet answered.
   muxes were judged on the placed slack and on one global route; the
   detailed placement may shift them again, and no check holds their
   positions (R39).
-- ``check-correlation`` times the global-route database (5_grt) against the
-  final database, which holds the ECO stage's changes. On the routed
-  database before the ECO stage, timed against its own extraction in an own
-  session, the top read 83 of 1,000 endpoints outside 30 ps with a mean of
-  +12.0 ps and the partition 7 outside (R41), so the miss is not the ECO's
-  alone.
+- ``check-correlation`` estimates on the final database's global routes
+  (since ``2d16b0e``). Nets that the ECO stage did not change keep the
+  global routes of the global-route stage, and the check compares those
+  with the detailed routes, as intended; nets that it changed take the ECO
+  stage's incremental global route. On R41, by the check's two scripts run
+  by hand, the partition read 3 and the top 79 of 1,000 endpoints outside
+  30 ps this way (13 and 92 against the global-route database).
 - The ECO and final stages' running marks (``ae25f0c``) have not yet been
   seen at work on a stopped stage. R42 set the top's mark by hand before
   make started, and no test in the repository repeats it.
 - The top's ECO stage stopped on DRT-1231 at scan pins of untouched flops
   in R39, R40 (three times) and R41; each stop costs a route of the changed nets, and the
   cause is not fixed.
-- In two scratch copies with a layer fit of the top's own (R40, section
-  5), the clock-tree stage left job-table registers without a clock behind
-  the same clone of their clock gate; the stage's own check stopped it, and
-  the cause is not found. Only the repository's set-up has passed that
-  stage on the top.
+- The clock-gate copies that shared a point and lost a clock in two scratch
+  copies of R40 are kept apart since ``d10a6dd``; that the clock-tree stage
+  then passes its check with the top's own fit was seen once, in R43.
+- ``check-scan-inputs`` traces the structure behind the partition's false
+  path on the final database; CI runs only its bad case, so the real
+  partition is traced only inside ``make signoff``.
+- ``check-insertion`` times the partition alone with a
+  ``BUFx16f_ASAP7_75t_SL`` on its clock port, the top's trunk cell, named in
+  the script; a change of the top's trunk cell would not reach it.
+- The shift-mode hold repair's setup margin (``c872474``) rests on
+  reasoning. In the one partition run that had it (R44), the global-route
+  figures were the same as without it.
+- In R44 the partition's global-route stage estimated a level-1 clock net
+  with 367.1 ps of slew at a leaf buffer's input before its repair, where the
+  saved database and an own session read a normal net; the hold repair
+  worked on that estimate. The cause was not found.

@@ -82,14 +82,3 @@ set_input_delay  {*}$core_clock -max 720 $test_inputs
 set_input_delay  {*}$core_clock -min 0   $test_inputs
 set_output_delay {*}$core_clock -max 720 [get_ports scan_out]
 set_output_delay {*}$core_clock -min 0   [get_ports scan_out]
-
-# scan_en is held at 0 in this mode (case analysis above), so every scan flop
-# takes D and ignores SI, and scan_in reaches nothing but the SI pins of the
-# chain heads: its setup paths are false here, and the shift mode times them
-# with scan_en at 1. Their hold check stays. make check-scan-inputs traces
-# that structure on the final database (every load of scan_in, through
-# buffers, is the SI pin of a scan flop whose SE comes from scan_en). With
-# the 720 ps budget timed here, the shift mode's hold repair at FF gave
-# scan_in[3] six hold buffers, and the path to its chain head read -34.4 ps
-# of setup at SS after the global route (d10a6dd).
-set_false_path -setup -from [get_ports scan_in]

@@ -245,30 +245,13 @@ fed from top registers, whose outside part stays under 600 ps.
 6. Exceptions
 =============
 
-Each mode holds the case analysis on ``scan_en``, with its reason written
-above it in the SDC. The partition's ``func`` mode also holds one false path,
-on setup only: ``set_false_path -setup -from [get_ports scan_in]``.
-
-* Reason: ``scan_en`` is held at 0 in ``func``, so every scan flop takes D
-  and ignores SI, and ``scan_in`` reaches nothing but the SI pins of the four
-  chain heads. Its setup paths are therefore not real in ``func``; ``shift``
-  times them with ``scan_en`` at 1, on the same 720 ps budget. The hold
-  check stays in both modes.
-* Proof: ``make check-scan-inputs`` traces the structure on the final
-  database: every load of each ``scan_in`` port, through buffers and
-  inverters, is the SI pin of a scan flop whose SE pin is driven from
-  ``scan_en`` through buffers and inverters only. ``make
-  check-scan-inputs-bad`` shows it failing on a netlist where ``scan_in[0]``
-  reaches a D pin and ``scan_in[1]`` a flop whose SE is another port.
-* Why: with the setup path timed in ``func``, the shift mode's hold repair,
-  which does not see the functional setup, gave ``scan_in[3]`` six hold
-  buffers at FF, and the path to its chain head read -34.4 ps of setup at SS
-  after the partition's global route (run at ``d10a6dd``). The head's clock
-  arrived 56 ps after the SDC's reference register at FF and 10 ps before it
-  at SS.
-
-There is no other false path, and no multicycle path, maximum delay,
-disabled arc or clock group, and no clock is created on an inner pin.
+The only exception is the case analysis on ``scan_en`` in each mode, with its
+reason written above it in the SDC. There is no false path, multicycle path,
+maximum delay, disabled arc or clock group, and no clock is created on an inner
+pin. A setup false path from the partition's ``scan_in`` in ``func``, with a
+check of the structure behind it, was tried after R41 and dropped, since it
+changed the partition's placement and its tree stage then stopped (run
+record R44).
 
 7. Checks
 =========

@@ -5,7 +5,6 @@
 .PHONY: check-timing-flat check-insertion check-correlation check-shares check-margins fit-rc
 .PHONY: check-timing-flat-bad check-insertion-bad check-correlation-bad check-shares-bad
 .PHONY: check-margins-bad check-eco-open-bad fit-rc-bad checks checks-bad check-top-grid check-top-grid-bad
-.PHONY: check-scan-inputs check-scan-inputs-bad
 
 CHECK_THREADS  ?= 2
 CHECK_DIR      := build/checks
@@ -224,36 +223,12 @@ fit-rc-bad:
 	grep -q "^FAIL  layer_rc_data .*no routed wire" $(CHECK_DIR)/bad/layer_rc.log
 
 # ------------------------------------------------------------------------------
-# Scan inputs of the partition
-# ------------------------------------------------------------------------------
-
-# The partition's functional SDC declares the setup paths from scan_in false;
-# this traces the structure that the exception rests on, on the final
-# database: scan_in reaches only SI pins of scan flops whose SE is scan_en.
-SCAN_INPUTS_DB ?= build/rebuild_partition/$(FINAL_STAGE).odb
-
-check-scan-inputs:
-	@mkdir -p $(CHECK_DIR)/scan_inputs
-	BLOCK=rebuild_partition CHECK_INPUT=$(SCAN_INPUTS_DB) $(OPENROAD_CHECK) scripts/scan_inputs.tcl 2>&1 \
-	  | grep -v "^\[" | tee $(CHECK_DIR)/scan_inputs/rebuild_partition.rpt; \
-	  [ $${PIPESTATUS[0]} = 0 ]
-
-# scan_in[0] reaches a D pin and scan_in[1] a flop whose SE is another port
-check-scan-inputs-bad:
-	@mkdir -p $(CHECK_DIR)/bad
-	! CHECK_INPUT=tests/cases/scan_inputs_wrong.def \
-	  $(OPENROAD_CHECK) scripts/scan_inputs.tcl > $(CHECK_DIR)/bad/scan_inputs.log 2>&1
-	grep -q "^FAIL  scan_inputs scan_in\[0\] .*u_flop_d/D" $(CHECK_DIR)/bad/scan_inputs.log
-	grep -q "^FAIL  scan_inputs scan_in\[1\] .*from port test_mode" $(CHECK_DIR)/bad/scan_inputs.log
-	grep -q "^PASS  scan_inputs scan_in\[2\] " $(CHECK_DIR)/bad/scan_inputs.log
-
-# ------------------------------------------------------------------------------
 # All of them
 # ------------------------------------------------------------------------------
 
 checks:
 	@failed=0; \
-	for step in check-timing-flat check-insertion check-top-grid check-scan-inputs; do \
+	for step in check-timing-flat check-insertion check-top-grid; do \
 	  $(MAKE) --no-print-directory $$step || failed=1; \
 	done; \
 	for block in $(BLOCKS); do \
@@ -264,7 +239,7 @@ checks:
 	[ $$failed = 0 ]
 
 checks-bad: check-timing-flat-bad check-insertion-bad check-correlation-bad check-shares-bad \
-  check-margins-bad check-eco-open-bad fit-rc-bad check-top-grid-bad check-scan-inputs-bad
+  check-margins-bad check-eco-open-bad fit-rc-bad check-top-grid-bad
 
 # ------------------------------------------------------------------------------
 # RTL equivalence against an earlier commit

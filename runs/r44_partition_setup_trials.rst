@@ -61,9 +61,19 @@ R41, with neither change, read +85.5, +42.2, -30.4 / -34.0 and +0.3 / +5.7.
 3. Decision
 ===========
 
-The partition keeps its signed-off set-up: the SDC's ``BUFx4`` on the clock
-port and the fit of R20 (``1d7078f``). The partition alone is timed with the
+The partition kept its signed-off set-up at ``1d7078f``: the SDC's ``BUFx4``
+on the clock port and the fit of R20. The partition alone is timed with the
 top's trunk cell on its clock port inside ``check-insertion`` instead, which
-reads 230.0 ps at SS and 179.2 ps at FF on R41's routed partition. The false
-path on ``scan_in`` and the shift-mode margin stay. Which of the two
-set-up changes produced the tree of ``093ce07`` was not separated.
+reads 230.0 ps at SS and 179.2 ps at FF on R41's routed partition. Which of
+the two set-up changes produced the tree of ``093ce07`` was not separated.
+
+A fourth ``make signoff`` from a clean checkout at ``1d7078f`` still had the
+false path on ``scan_in``. Its timing-driven global placement read +31.2 ps
+where R41's read +1.9 ps (the ``scan_in`` paths no longer counted), its
+place stage +85.9 ps, and its tree stage stopped::
+
+    FLOW-ERROR no clock net within 30 um of early_capture_0
+
+The false path, its check (``check-scan-inputs``) and its bad case were
+therefore dropped as well, and the partition's SDCs are again those of R41.
+The shift-mode hold margin stays.

@@ -162,6 +162,5 @@ each has a `-bad` target that passes only when the check fails on a bad input.
 | `check-shares` | SLVT share of cells and hold-buffer share of cell area |
 | `check-margins` | setup WNS of each stage against its margin |
 | `check-top-grid` | the top's static drop with each partition's current drawn along its M6 supply pins |
-| `check-scan-inputs` | the partition's `scan_in` reaches only SI pins of scan flops whose SE is `scan_en`, the structure behind its one false path (Imber-ECR constraints, section 6) |
 | `check-rtl-equiv` | sequential equivalence of the egress arbiter against its four-way merge at `299ec95` (Yosys `equiv_induct`) |
 | `fit-rc` | per-layer R and C fitted to OpenRCX extraction, into `flow/tech/layer_rc_<level>.tcl` (`RC_BLOCK`) |

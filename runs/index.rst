@@ -260,9 +260,6 @@ not yet answered.
 - The clock-gate copies that shared a point and lost a clock in two scratch
   copies of R40 are kept apart since ``d10a6dd``; that the clock-tree stage
   then passes its check with the top's own fit was seen once, in R43.
-- ``check-scan-inputs`` traces the structure behind the partition's false
-  path on the final database; CI runs only its bad case, so the real
-  partition is traced only inside ``make signoff``.
 - ``check-insertion`` times the partition alone with a
   ``BUFx16f_ASAP7_75t_SL`` on its clock port, the top's trunk cell, named in
   the script; a change of the top's trunk cell would not reach it.

@@ -149,6 +149,31 @@ proc split_slow_wires {report cell} {
   return $count
 }
 
+# The setup repair rebuffers a net on its global route, and a routed
+# database may hold guides that reach only some of a net's pins: on the top
+# with its own layer fit the repair stopped with RSZ-0074 on net9174 ("found
+# route to 1 pins, expected 2", R43). Stopped so, it runs again from a fresh
+# estimate and the SPEF without rebuffering, so that sizing and the other
+# moves still work on the paths.
+proc eco_repair_setup {margin spefs} {
+  if {![catch {repair_setup $margin} message]} {
+    return
+  }
+  if {![regexp {RSZ-0074|Failed to build tree from global routes} $message]} {
+    flow_fail "setup repair: $message"
+  }
+  puts "FLOW-WARNING the setup repair stopped on RSZ-0074 and runs again without rebuffering: $message"
+  estimate_parasitics -placement
+  dict for {corner path} $spefs {
+    read_spef -corner $corner $path
+  }
+  set bound {}
+  if {[info exists ::repair(setup_iterations)]} {
+    set bound [list -max_iterations $::repair(setup_iterations)]
+  }
+  repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_buffering {*}$bound -verbose
+}
+
 # The incremental global route of the changed nets takes the layers and
 # capacities of the first global route. Its router starts before the repair
 # so that it sees every change.
@@ -186,7 +211,7 @@ if {[info exists repair(eco_setup_margin_ps)]} {
 # to a BUFx12f, and the SPEF read again confirmed its +9.1 ps.
 set setup_first [expr {[info exists repair(eco_setup_first)] && $repair(eco_setup_first)}]
 if {$setup_first} {
-  repair_setup $eco_setup_margin_ps
+  eco_repair_setup $eco_setup_margin_ps $spefs
   # The setup repair leaves the resizer on global-route trees, from which
   # repair_design then stopped with RSZ-0074 on a slew buffer's net (R32,
   # third pass), so the estimate and the SPEF are loaded as at the start
@@ -203,7 +228,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 25 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 if {!$setup_first} {
-  repair_setup $eco_setup_margin_ps
+  eco_repair_setup $eco_setup_margin_ps $spefs
 }
 repair_hold $eco_margin_ps
 repair_shift_hold $block $eco_margin_ps

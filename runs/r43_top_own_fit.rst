@@ -46,3 +46,25 @@ global route                   +0.8         +3.2         5 extra iterations, no 
   and from -63.6 ps to +3.2 ps of hold at FF. R40, with the platform's
   layer values, read -79.7 ps and -29.0 ps before that repair and +0.5 ps
   after it.
+
+3. Detailed route and ECO stage
+===============================
+
+The detailed route of the global-route database ran at 6 threads in 1 h
+31 min and ended with 0 violations. Extracted by OpenRCX, the routed top
+read -38.0 ps of setup at SS and -15.8 ps of hold at FF before the ECO
+stage (R40, with the platform's values: -5.4 ps and -1.1 ps).
+
+The ECO stage of ``d10a6dd`` stopped in its first setup repair::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place9175/Y'
+    and net 'net9174' at grid (248235, 52155): found route to 1 pins, expected 2
+
+With ``7a7ca1f`` the stage caught the error and ran the repair again
+without rebuffering; the repair then read +10.7 ps of setup, the hold
+repair +5.2 ps at FF with 195 hold buffers and the shift-mode hold repair
++1.7 ps, and 920 cells changed, whose 1,704 nets were routed again. That
+route stopped in its second optimization iteration on DRT-1231 at
+``u_ingress.copy_decode[2175]_reg/D``, an untouched flop, and its restart
+was stopped by hand at its first iteration to free the cores, so R43 has no
+ECO result on extracted wires.

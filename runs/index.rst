@@ -54,6 +54,8 @@ R39  imber_ecr          ECO stage         +3.2      0         +2.8    0         
 R40  imber_ecr          detailed route    -5.4 (#)  -7.4      -1.1    0         0    52,498         8,857       r40_top_bit_gates
 R41  both               sign-off (clean)  +2.6      0         +2.9    0         0    52,938         8,941       r41_clean_signoff
 R42  both               clock tree        +40.2     0         +10.0   --        --   51,955         8,788       r42_clean_signoff_b942a36
+R43  imber_ecr          detailed route    -38.0(#)  -875      -15.8   0         0    52,566         8,936       r43_top_own_fit
+R44  rebuild_partition  global route      -217.0    -6,552    -24.0   0         --   33,092         4,613       r44_partition_setup_trials
 ===  =================  ================  ========  ========  ======  ========  ===  =============  ==========  =============================
 
 (*) from a trial global route of the top after placement, made on a scratch
@@ -168,6 +170,17 @@ the output registers at their ports. R42 ran ``make signoff`` again in
 R41's clone at ``435bb56``: the partition passed again, the top reproduced
 R40's placed and tree figures, and the run was stopped in the top's global
 route.
+
+R43 built the top in a scratch clone with the top's own layer fit: the flow
+placed it at +85.5 ps once the place stage repairs again after mirroring
+(``093ce07``), the clock-tree stage read +40.2 ps with the clock-gate copies
+kept apart (``d10a6dd``), and the global route +0.8 ps with no overflow; the
+routed top read -38.0 ps before its ECO stage, which got past RSZ-0074 with
+``7a7ca1f`` and was stopped in its route after a DRT-1231 restart. R44 tried
+a refit of the partition's layer values together with the top's trunk cell
+as the partition's SDC clock driver, then a setup false path from
+``scan_in``; none reached a passing global route, and the partition keeps
+the set-up of R41.
 
 2. Known weaknesses of the checks
 =================================

@@ -56,6 +56,7 @@ R41  both               sign-off (clean)  +2.6      0         +2.9    0         
 R42  both               clock tree        +40.2     0         +10.0   --        --   51,955         8,788       r42_clean_signoff_b942a36
 R43  imber_ecr          detailed route    -38.0(#)  -875      -15.8   0         0    52,566         8,936       r43_top_own_fit
 R44  rebuild_partition  global route      -217.0    -6,552    -24.0   0         --   33,092         4,613       r44_partition_setup_trials
+R45  both               sign-off (part)   +16.6     0         +3.9    0         0    31,074         4,478       r45_clean_signoff_7a7ca1f
 ===  =================  ================  ========  ========  ======  ========  ===  =============  ==========  =============================
 
 (*) from a trial global route of the top after placement, made on a scratch
@@ -181,6 +182,9 @@ a refit of the partition's layer values together with the top's trunk cell
 as the partition's SDC clock driver, then a setup false path from
 ``scan_in``; none reached a passing global route, and the partition keeps
 the set-up of R41.
+R45, a clean ``make signoff`` brought to ``7a7ca1f``, signed off the
+partition with that set-up (SIGNOFF PASS, +16.6 ps at SS, +3.9 ps of hold
+at FF) and went on into the top's stages.
 
 2. Known weaknesses of the checks
 =================================

@@ -43,28 +43,38 @@ its figure.
   (`ae25f0c`).
 - **Own checks that fail on R41:** flat setup at SS -1.1 ps on a path from
   `u_partition0/out_valid` to the egress (`check-timing-flat`; the top,
-  timed by the partition's Liberty view, reads +2.6 ps); the partition alone
-  253.2 ps of insertion against its 250 ps share (`check-insertion`; 229 ps
-  in the flat tree, where the flat insertion of 420.9 ps and skew of 97.9 ps
-  pass); correlation (`check-correlation`: partition 13 and top 92 of 1,000
-  endpoints outside 30 ps); and the top's stage margins (`check-margins`:
-  +75.6 ps placed against +85, +35.6 ps after the tree against +40). The
-  correlation and margin record, `doc/correlation_margins.rst`, holds these
-  figures of R41 until a release takes them again.
-- **The stage margins are met on the flow of `b942a36`** (R40): each egress
-  bit's two gates stand at its register, and the top reads +85.0 ps placed,
-  +40.2 ps after the tree and +0.5 ps on the global route with no overflow;
-  its detailed route had 0 violations and read -5.4 ps before the ECO
-  stage, whose first pass left -0.3 ps at SS and +2.1 ps of hold at FF with
-  0 markers; its second pass was still running when this was written. `make signoff` in
-  R41's clone at `435bb56` (R42) passed the partition again and reproduced
-  these figures, and was stopped in the top's global route.
-- **The top has no layer R and C fit of its own.** Its estimates use the
-  platform's values, which read its M7 nets at 0.77 of their extracted C.
-  With a fit of R41's extraction in a scratch copy, the flow of `b942a36`
-  placed the top at +41.1 ps, because global placement then put some egress
-  output registers far from their ports; with those registers at their
-  ports it read +75.5 ps (R40, section 5). None of this is in the flow yet.
+  timed by the partition's Liberty view, reads +2.6 ps); correlation
+  (`check-correlation`: partition 13 and top 92 of 1,000 endpoints outside
+  30 ps); and the top's stage margins (`check-margins`: +75.6 ps placed
+  against +85, +35.6 ps after the tree against +40). The correlation and
+  margin record, `doc/correlation_margins.rst`, holds these figures of R41
+  until a release takes them again.
+- **Checks changed since R41** (not yet through a clean run): the
+  correlation check now times estimate and extraction on the same final
+  database, on which R41 reads 3 (partition) and 79 (top) of 1,000 endpoints
+  outside 30 ps, both still failing; the insertion check times the partition
+  alone with the top's trunk cell on its clock port, on which R41's
+  partition reads 230.0 ps at SS against 250 and passes (253.2 ps with the
+  SDC's `BUFx4`). Both figures come from the checks' scripts run by hand on
+  R41's databases.
+- **The top estimates with its own layer R and C fit since `d10a6dd`**
+  (fitted on R41's final top: M7 C 0.147 to 0.1995 fF/um). In a scratch
+  build (R43) the flow placed it at +85.5 ps, read +40.2 ps after the tree
+  and +0.8 ps on the global route with no overflow. Routed, it read -38.0 ps
+  at SS before the ECO stage (R40 with the platform's values: -5.4 ps). The
+  ECO stage now gets past a resizer stop (RSZ-0074) on such a database
+  (`7a7ca1f`); its route stopped on DRT-1231 and was not finished. The
+  egress output registers stand at their ports and clock-gate copies no
+  longer share a point (`d10a6dd`).
+- **The partition keeps the set-up of R41.** A refit of its layer values
+  with the top's trunk cell as its SDC clock driver, and then a setup false
+  path from `scan_in`, each gave a partition that missed its tree margin or
+  its global route (R44), and both were taken out again.
+- **R45, a clean `make signoff` brought to `7a7ca1f`, signed off the
+  partition again: SIGNOFF PASS, 29 checks**, setup +16.6 ps at SS, hold
+  +3.9 ps at FF, static drop 0.553%. The top's stages had reached global
+  placement when this was written; the run goes on from its stamps, and its
+  record (`runs/r45_clean_signoff_7a7ca1f.rst`) says how far it got.
 - The egress merges the four drains in two kept pairs (R39), proved
   equivalent to the old four-way merge (`make check-rtl-equiv`), so that the
   top's global route converges on the R36 grid. The RTL is frozen at
@@ -91,12 +101,12 @@ flow or RTL. R41 is the clean `make signoff` at `9c5571c`.
 | Setup WNS at SS, after the tree | +40 ps | partition +42.2 ps; top +35.6 ps (R41), +40.2 ps on the flow of `b942a36` (R40) | R41, R40 |
 | Setup WNS at SS, routed and extracted | 0 | partition +11.8 ps, top +2.6 ps (sign-off); flat -1.1 ps (`check-timing-flat`) | R41 `9c5571c` |
 | Hold, every corner | 0 | partition +4.3 ps at FF, top +2.9 ps at FF (sign-off); flat +2.9 ps | R41 |
-| Insertion delay | 595 ps to every sink, skew 100 ps, partition 250 ps, port to partition pin 300 ps | flat 420.9 ps, skew 97.9 ps at SS and 82.4 ps at FF; partition 229.0 to 229.4 ps in the flat tree, 253.2 ps alone with the SDC's input driver on its clock port; port to partition pin 194.5 ps (`check-insertion`) | R41 |
+| Insertion delay | 595 ps to every sink, skew 100 ps, partition 250 ps, port to partition pin 300 ps | flat 420.9 ps, skew 97.9 ps at SS and 82.4 ps at FF; partition 229.0 to 229.4 ps in the flat tree, 253.2 ps alone with the SDC's input driver on its clock port (230.0 ps with the top's trunk cell, as the check now times it, by hand); port to partition pin 194.5 ps (`check-insertion`) | R41 |
 | Clock-pin slew at TT | 60 ps | partition passes; top 46.9 ps (sign-off) | R41 |
 | SLVT share | at most 35% of cells | partition 3.8%, top 10.6% (`check-shares`) | R41 |
 | Hold buffers | under 10% of cell area | partition 6.53%, top 2.75% (`check-shares`) | R41 |
 | Static IR drop | partition 1.0%, top 2.0%, sum 3% | partition 0.55%; top 1.94% on VSS, 1.87% on VDD (sign-off, each partition at its run's 171.4 mW); sum 2.49% | R41, R30 |
-| Estimated against extracted slack | 30 ps on 1,000 endpoints, mean 10 ps | partition 13 outside, mean -3.4 ps; top 92 outside, mean +9.4 ps (`check-correlation`) | R41 |
+| Estimated against extracted slack | 30 ps on 1,000 endpoints, mean 10 ps | partition 13 outside, mean -3.4 ps; top 92 outside, mean +9.4 ps (`check-correlation` on 5_grt); on the final database, as the check now runs, partition 3 and top 79 outside, means -3.0 and +9.9 ps (by hand) | R41 |
 | DRC, LVS, routing | clean | both levels clean (sign-off) | R41 |
 | Sign-off | SIGNOFF PASS | partition **SIGNOFF PASS** (R41, 29 checks); top **SIGNOFF PASS** (R41 layout, 29 checks, in a `--record` run after its pending rows were removed) | R41 |
 

@@ -65,6 +65,18 @@ if {[info exists repair(tree_hold_keeps_setup)] && $repair(tree_hold_keeps_setup
 repair_setup $setup_margin_ps
 repair_hold $hold_margin_ps $hold_setup_margin_ps
 detailed_placement
+
+# A stage short of its margin after the hold buffers and their legalization
+# gets one more setup pass. On the top of R45 the setup repair closed at
+# +40.3 ps and the stage read +38.0 ps on rebuilt_ready to rebuilt_data[1]_reg
+# after 159 hold buffers and a legalization that moved one cell 32.3 um; one
+# more pass on the same tree database resized two cells and read +40.1 ps,
+# with hold at FF unchanged (+9.9 ps).
+estimate_parasitics -placement
+if {[time_ps [sta::worst_slack_cmd max]] < $setup_margin_ps} {
+  repair_setup $setup_margin_ps
+  detailed_placement
+}
 check_placement -verbose
 
 # ------------------------------------------------------------------------------

@@ -57,6 +57,7 @@ R42  both               clock tree        +40.2     0         +10.0   --        
 R43  imber_ecr          detailed route    -38.0(#)  -875      -15.8   0         0    52,566         8,936       r43_top_own_fit
 R44  rebuild_partition  global route      -217.0    -6,552    -24.0   0         --   33,092         4,613       r44_partition_setup_trials
 R45  both               sign-off (part)   +16.6     0         +3.9    0         0    31,074         4,478       r45_clean_signoff_7a7ca1f
+R46  both               correlation       --        --        --      --        --   --             --          r46_correlation_causes
 ===  =================  ================  ========  ========  ======  ========  ===  =============  ==========  =============================
 
 (*) from a trial global route of the top after placement, made on a scratch
@@ -185,6 +186,14 @@ the set-up of R41.
 R45, a clean ``make signoff`` brought to ``7a7ca1f``, signed off the
 partition with that set-up (SIGNOFF PASS, +16.6 ps at SS, +3.9 ps of hold
 at FF) and went on into the top's stages.
+R46 read where estimated and extracted slack part on R45's partition and
+R43's top: the partition's two endpoints outside the window are output
+ports on long wires whose neighbours differ from the typical net's (an M2
+wire along the die edge extracts at 0.10 fF/um against the fit's 0.179),
+and a refit made it worse (4 outside); the top's 93 are all optimistic,
+from the clock trunk, whose double-spaced wires extract at 0.51 to 0.79 of
+the per-layer value, and mostly from the sink paths of long nets with many
+sinks, whose total R and C agree. No layer fit closes either level.
 
 2. Known weaknesses of the checks
 =================================

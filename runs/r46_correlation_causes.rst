@@ -141,8 +141,17 @@ each level (partition: the fit of R20, the refit of R41, the final
 database as the estimated side; top: the platform's values, its own fit,
 the final database as the estimated side), and it stays open in
 ``signoff/pending`` with its best figures, partition 2 of 1,000 (R45) and
-top 79 of 1,000 (R41). The clock part could be corrected by estimating the
-nets that carry the clock rule with values of their own (a second estimate
-written with ``estimate_parasitics -spef_file`` and read back for those
-nets); that is not built, and by the split above it would take about
-5 ps of the top's mean difference, not its largest.
+top 79 of 1,000 (R41).
+
+The clock part was tried on R43's database in an own session: the
+estimate was written twice with ``estimate_parasitics -global_routing
+-spef_file``, once with the set-up's values and once with every layer's C
+at 0.65 of them, the 123 clock nets that carry the clock rule were taken
+from the second file into the first, and the merged file was read back
+before and after the SDC (``read_spef`` of a file that holds only some nets
+leaves the others without parasitics, so a merged file is needed). The
+trunk then estimated as it extracts (``core_clk_root`` 15.9 fF against
+14.9), and the check read 91 of 1,000 outside with a mean of +14.3 ps
+(largest +86.9 ps at ``u_ingress.table_lost[15]_reg/D``), against 93 and
++7.2 ps without it: the trunk's high estimate had offset part of the data
+paths' low one. That correction was therefore not built into the flow.

@@ -8,7 +8,8 @@ and the per-layer R and C that the estimates use. The requirements name it
 as a deliverable, taken from the sign-off run of a release. No release has
 been made yet: the figures below come from R41, the clean ``make signoff``
 at ``9c5571c``, whose own checks produced them (``check-correlation``,
-``check-margins``), and they are taken again at release 1.0.
+``check-margins``), and from R45, the clean ``make signoff`` at
+``7a7ca1f``, as each row says. They are taken again at release 1.0.
 
 1. Estimated against extracted slack
 =====================================
@@ -43,6 +44,20 @@ imber_ecr          ``5_grt``    92 of 1,000  +9.4 ps  +54.5 ps, ``rebuilt_data[2
 imber_ecr          ``6_final``  79 of 1,000  +9.9 ps  +54.5 ps, ``rebuilt_data[258]_reg/D``                      FAIL
 =================  ===========  ===========  =======  =========================================================  =======
 
+On R45's final partition, with ``make check-correlation`` run by hand in
+the run's clone, the partition read 2 of 1,000 outside with a mean of
+-3.0 ps (largest -37.2 ps at ``out_data[1]``), and on R43's routed top,
+the first built with the top's own fit, the same target pointed at
+``5_route.odb`` and its extraction read 93 of 1,000 outside with a mean of
++7.2 ps (largest +94.0 ps at ``u_ingress.table_lost[15]_reg/D``). Both
+fail. Run R46 traced the differences to wires whose neighbours differ from
+the typical net's, to the clock rule's double spacing on the top's trunk,
+whose wires extract at 0.51 to 0.79 of the layer value, and to the sink
+paths of long nets with many sinks, whose total R and C agree with the
+estimate. One C per layer cannot follow any of the three: a refit of the
+partition read 4 outside, and the clock-rule nets estimated with C of
+their own read 91 outside on the top with a mean of +14.3 ps.
+
 Timed against the routed database before the ECO stage with that
 database's own extraction (``5_route.spef``), in an own session of the
 same check, the top read 83 of 1,000 outside with a mean of +12.0 ps
@@ -64,6 +79,12 @@ rebuild_partition   +85.5 ps         +42.2 ps              +11.4 ps             
 imber_ecr           +75.6 ps         +35.6 ps              +2.6 ps                FAIL
 ==================  ===============  ====================  =====================  =======
 
+In R45 the partition read +85.5, +42.2 and +16.6 ps (PASS) and the top
++85.0 ps placed and +38.0 ps after the tree, where its hold buffers and
+their legalization took 2.3 ps after a repair that had closed at +40.3 ps;
+the tree stage has repaired once more in that case since ``2520079``,
+which read +40.1 ps on a copy of R45's tree database.
+
 The flow of ``b942a36`` places each egress bit's two gates at its register
 and reads +85.0 ps placed and +40.2 ps after the tree on the top (R40, not
 a clean run).
@@ -71,38 +92,27 @@ a clean run).
 3. Layer R and C of the estimates
 =================================
 
-The partition estimates with ``flow/tech/layer_rc.tcl``, written by ``make
-fit-rc`` (``scripts/fit_layer_rc.py``) from the partition's final database
-of run R20 on 7,650 routed nets extracted with the kit's
-``rcx_patterns.rules``; M1 and M7 had no routed wire there and keep the
-platform's values. The top keeps the platform's values (the technology
-set-up takes them from the platform's ``setRC.tcl``): it has no fit of its
-own, which the requirements ask for, and this stays open.
+Each level estimates with a fit of its own OpenRCX extraction, written by
+``make fit-rc RC_BLOCK=...`` (``scripts/fit_layer_rc.py``) into
+``flow/tech/layer_rc_<level>.tcl`` and read by the technology set-up
+(Imber-ECR specification, section 13.3). M1 has no routed wire and keeps
+the platform's value at both levels; M7 keeps it in the partition, which
+routes nothing on it.
 
-An own session ran the two scripts of ``make fit-rc`` on R41's final top
-database, from the platform's values, and wrote the fit to a scratch file
-only (25,646 nets of 5 um or more, 869,141 um of wire). The platform's
-values estimate the top's nets at 0.95 of their extracted C and 1.14 of
-their R (median over every net); the largest layer offsets are M7, whose
-extracted C is 1.30 times the platform's 0.147 fF/um (fit 0.1995 fF/um),
-and M3 and M5, at 1.11 and 1.12 times. The top's estimates therefore read
-its long M5 and M7 nets fast, as the egress bits of section 1 show. The fit
-is not yet in the set-up, where it would change the placed and tree
-margins of the top.
+========  ============================  ============================
+Layer     Partition, fit of R20         Top, fit of R41
+          R (kOhm/um) / C (fF/um)       R (kOhm/um) / C (fF/um)
+========  ============================  ============================
+M2        0.03062 / 0.1793              0.03041 / 0.1778
+M3        0.03178 / 0.1658              0.03167 / 0.1784
+M4        0.01822 / 0.1715              0.01823 / 0.1602
+M5        0.01908 / 0.1876              0.01906 / 0.1930
+M6        0.01196 / 0.1774              0.01205 / 0.1694
+M7        0.01253 / 0.1470 (platform)   0.01255 / 0.1995
+========  ============================  ============================
 
-========  ================  ===============
-Layer     R (kOhm/um)       C (fF/um)
-========  ================  ===============
-M2        3.06183E-02       1.79325E-01
-M3        3.17764E-02       1.65770E-01
-M4        1.82218E-02       1.71476E-01
-M5        1.90757E-02       1.87623E-01
-M6        1.19608E-02       1.77395E-01
-========  ================  ===============
-
-(partition fit of R20, from ``flow/tech/layer_rc.tcl``)
-
-After R41 the top's fit of R41 went into the set-up as
-``flow/tech/layer_rc_imber_ecr.tcl``, and the partition's fit of R20 became
-``flow/tech/layer_rc_rebuild_partition.tcl`` (Imber-ECR specification,
-section 13.3). No run built with them is in this record yet.
+The partition's fit comes from its final database of R20 (7,650 routed
+nets of 5 um or more), the top's from its final database of R41 (25,646
+nets, 869,141 um of wire), both extracted with the kit's
+``rcx_patterns.rules``. A refit of the partition on R41 moved C by at most
+5% and was not taken (R44); one on R45 moved it by at most 2.3% (R46).

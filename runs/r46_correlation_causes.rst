@@ -56,7 +56,7 @@ fit of R41 (8,707 nets, R44)               4 of 1,000   -3.1 ps  -35.5 ps
 
 A fit on R45's own final partition (``scripts/layer_rc_data.tcl`` and
 ``scripts/fit_layer_rc.py`` run by hand into a scratch file, 8,179 nets)
-moved no layer's C by more than 2.4% from the fit of R20 (M2 0.1762 against
+moved no layer's C by more than 2.3% from the fit of R20 (M2 0.1762 against
 0.1793 fF/um) and estimates the typical net at 1.00 of its extraction, with
 the 10th and 90th percentiles at 0.86 and 1.20. That spread comes from each
 wire's neighbours, which one value per layer cannot follow.

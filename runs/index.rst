@@ -185,7 +185,15 @@ as the partition's SDC clock driver, then a setup false path from
 the set-up of R41.
 R45, a clean ``make signoff`` brought to ``7a7ca1f``, signed off the
 partition with that set-up (SIGNOFF PASS, +16.6 ps at SS, +3.9 ps of hold
-at FF) and went on into the top's stages.
+at FF) and went on into the top's stages. Resumed from its stamps in the
+next session, it placed the top at +85.0 ps and read +38.0 ps after the
+tree, where hold buffers and their legalization took 2.3 ps after the
+repair (the tree stage repairs once more since ``2520079``, +40.1 ps on a
+copy of the same database), -2.0 ps after a global route with no overflow,
+0 violations after the detailed route and -94.1 ps extracted before the
+ECO stage, on a ``ctrl_clk`` command bit that drives the ingress's table
+decode; the ECO stage's repair got past RSZ-0074 again and its route
+restarted twice on DRT-1231.
 R46 read where estimated and extracted slack part on R45's partition and
 R43's top: the partition's two endpoints outside the window are output
 ports on long wires whose neighbours differ from the typical net's (an M2

@@ -21,64 +21,43 @@ readme-image` from `doc/images/imber_ecr_routed.png`.
 
 ## Status
 
-**Both levels have passed sign-off; the project's own checks have not, and
-no release has been made.** Every open item stands in `signoff/pending` with
-its figure.
+**Both levels have passed sign-off, but not yet in one clean `make
+signoff`, and the project's own correlation check fails at both levels. No
+release has been made.** Every open item stands in `signoff/pending` with
+its figure. Each figure below names its run, and each run its commit.
 
 - **The partition `rebuild_partition` is signed off: SIGNOFF PASS**, 29
-  checks, from `make signoff` in clean checkouts (R35, R38, R41). Setup is
-  +11.8 ps at SS, hold +4.3 ps at FF, IR drop 0.55%.
-- **The top `imber_ecr` passed sign-off: SIGNOFF PASS**, 29 checks (R41).
-  `make signoff` from a clean checkout at `9c5571c` built it from synthesis
-  on the views and GDS of its own partition run. Its sign-off inside `make
-  signoff` failed only on three pending rows under which nothing failed any
-  more (routing, IR, electrical) and on its record, which held the figures
-  of R15. With the rows removed, a `--record` run on the same layout said
-  SIGNOFF PASS: setup +2.6 ps at SS, hold +2.9 ps at FF, static drop 1.87% on
-  VDD and 1.94% on VSS against 2.0%, 0 router violations, DRC and LVS clean,
-  levels passing on the partition's run of the same GDS.
-- That verdict is not yet one of a single clean `make signoff`: a session
-  stop killed the top's ECO finish step, and the next make took the ECO
-  session's database as done. The Makefile now runs such a stage again
-  (`ae25f0c`).
-- **Own checks that fail on R41:** flat setup at SS -1.1 ps on a path from
-  `u_partition0/out_valid` to the egress (`check-timing-flat`; the top,
-  timed by the partition's Liberty view, reads +2.6 ps); correlation
-  (`check-correlation`: partition 13 and top 92 of 1,000 endpoints outside
-  30 ps); and the top's stage margins (`check-margins`: +75.6 ps placed
-  against +85, +35.6 ps after the tree against +40). The correlation and
-  margin record, `doc/correlation_margins.rst`, holds these figures of R41
-  until a release takes them again.
-- **Checks changed since R41** (not yet through a clean run): the
-  correlation check now times estimate and extraction on the same final
-  database, on which R41 reads 3 (partition) and 79 (top) of 1,000 endpoints
-  outside 30 ps, both still failing; the insertion check times the partition
-  alone with the top's trunk cell on its clock port, on which R41's
-  partition reads 230.0 ps at SS against 250 and passes (253.2 ps with the
-  SDC's `BUFx4`). Both figures come from the checks' scripts run by hand on
-  R41's databases.
-- **The top estimates with its own layer R and C fit since `d10a6dd`**
-  (fitted on R41's final top: M7 C 0.147 to 0.1995 fF/um). In a scratch
-  build (R43) the flow placed it at +85.5 ps, read +40.2 ps after the tree
-  and +0.8 ps on the global route with no overflow. Routed, it read -38.0 ps
-  at SS before the ECO stage (R40 with the platform's values: -5.4 ps). The
-  ECO stage now gets past a resizer stop (RSZ-0074) on such a database
-  (`7a7ca1f`); its route stopped on DRT-1231 and was not finished. The
-  egress output registers stand at their ports and clock-gate copies no
-  longer share a point (`d10a6dd`).
-- **The partition keeps the set-up of R41.** A refit of its layer values
-  with the top's trunk cell as its SDC clock driver, and then a setup false
-  path from `scan_in`, each gave a partition that missed its tree margin or
-  its global route (R44), and both were taken out again.
-- **R45, a clean `make signoff` brought to `7a7ca1f`, signed off the
-  partition again: SIGNOFF PASS, 29 checks**, setup +16.6 ps at SS, hold
-  +3.9 ps at FF, static drop 0.553%. The top's stages had reached global
-  placement when this was written; the run goes on from its stamps, and its
-  record (`runs/r45_clean_signoff_7a7ca1f.rst`) says how far it got.
+  checks, from clean `make signoff` runs (R35, R38, R41, R45). In R45, at
+  `7a7ca1f`: setup +16.6 ps at SS, hold +3.9 ps at FF, static drop 0.553%.
+- **The top `imber_ecr` passed sign-off once: SIGNOFF PASS**, 29 checks, on
+  the layout of R41 (`9c5571c`), in a `--record` run after three stale
+  pending rows were removed: setup +2.6 ps at SS, hold +2.9 ps at FF, static
+  drop 1.94% on VSS against 2.0%.
+- **R45**, a clean `make signoff` at `7a7ca1f` with the top's own layer
+  fit, built the top to placement at +85.0 ps, the tree at +38.0 ps (short
+  of +40 after hold buffers; the tree stage repairs once more since
+  `2520079`, +40.1 ps on the same database), a global route at -2.0 ps
+  with no overflow and a detailed route with 0 violations. Extracted, the
+  routed top read -94.1 ps before its ECO stage (R43: -38.0 ps).
+  Its ECO stage repaired to +10.4 ps on its own estimate; its route
+  restarted twice on DRT-1231 and stopped with 1,415 violations, and the
+  stage's marker round was running when this was written. R45 has no top
+  sign-off yet.
+- **Correlation** (`check-correlation`) fails at both levels: partition 2
+  of 1,000 endpoints outside 30 ps (R45), top 79 (R41) and 93 (R43, before
+  its ECO stage). R46 found the causes: wires whose neighbours differ from
+  the typical net's, the clock rule's spacing on the top's trunk, and the
+  sink paths of long nets with many sinks. No per-layer fit closes them,
+  and the item stays open after three set-ups have missed it at each level.
+- **Other own checks open on the last clean run that reached them (R41):**
+  flat setup at SS -1.1 ps from `u_partition0/out_valid` to the egress
+  (`check-timing-flat`; the top's ECO stage now keeps 10 ps of setup
+  against it) and the top's stage margins (+75.6 and +35.6 ps; R45 read
+  +85.0 and +38.0 ps, and the tree stage of `2520079` +40.1 ps on a copy
+  of R45's tree database).
 - The egress merges the four drains in two kept pairs (R39), proved
-  equivalent to the old four-way merge (`make check-rtl-equiv`), so that the
-  top's global route converges on the R36 grid. The RTL is frozen at
-  `87b5fe0` and has changed since only where section 14 of the
+  equivalent to the old four-way merge (`make check-rtl-equiv`). The RTL is
+  frozen at `87b5fe0` and has changed since only where section 14 of the
   specification lists a reason (R17, R22, R39). The bench, coverage and
   mutants pass on it.
 
@@ -86,7 +65,7 @@ its figure.
 
 The targets of the specification are listed against the latest measured
 figures in the following table, each with its run and the commit of its
-flow or RTL. R41 is the clean `make signoff` at `9c5571c`.
+flow or RTL. R41 is the clean `make signoff` at `9c5571c`, R45 the one at `7a7ca1f`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -97,18 +76,18 @@ flow or RTL. R41 is the clean `make signoff` at `9c5571c`.
 | Port-to-write latency | at most 7 cycles | 6 cycles, asserted in every bench run | R18 `0147fe0` |
 | Cells | partition about 26,000, top about 41,000 | partition 25,511 at synthesis, 31,480 routed; top 44,045 at synthesis, 52,938 routed | R41 `9c5571c` |
 | Outline | partition at most 15,300 um2, top at most 104,700 um2 | 15,286.8 um2 and 104,654.0 um2 | R41 |
-| Setup WNS at SS, placed | +85 ps | partition +85.5 ps; top +75.6 ps (R41), +85.0 ps on the flow of `b942a36` (R40) | R41 `9c5571c`, R40 `b942a36` |
-| Setup WNS at SS, after the tree | +40 ps | partition +42.2 ps; top +35.6 ps (R41), +40.2 ps on the flow of `b942a36` (R40) | R41, R40 |
-| Setup WNS at SS, routed and extracted | 0 | partition +11.8 ps, top +2.6 ps (sign-off); flat -1.1 ps (`check-timing-flat`) | R41 `9c5571c` |
-| Hold, every corner | 0 | partition +4.3 ps at FF, top +2.9 ps at FF (sign-off); flat +2.9 ps | R41 |
+| Setup WNS at SS, placed | +85 ps | partition +85.5 ps; top +85.0 ps | R45 `7a7ca1f` |
+| Setup WNS at SS, after the tree | +40 ps | partition +42.2 ps; top +38.0 ps (R45), +40.1 ps with the tree stage of `2520079` on the same database (scratch) | R45 `7a7ca1f` |
+| Setup WNS at SS, routed and extracted | 0 | partition +16.6 ps (sign-off, R45); top +2.6 ps (sign-off, R41); flat -1.1 ps (`check-timing-flat`, R41) | R45 `7a7ca1f`, R41 `9c5571c` |
+| Hold, every corner | 0 | partition +3.9 ps at FF (sign-off, R45); top +2.9 ps at FF (sign-off, R41); flat +2.9 ps (R41) | R45, R41 |
 | Insertion delay | 595 ps to every sink, skew 100 ps, partition 250 ps, port to partition pin 300 ps | flat 420.9 ps, skew 97.9 ps at SS and 82.4 ps at FF; partition 229.0 to 229.4 ps in the flat tree, 253.2 ps alone with the SDC's input driver on its clock port (230.0 ps with the top's trunk cell, as the check now times it, by hand); port to partition pin 194.5 ps (`check-insertion`) | R41 |
 | Clock-pin slew at TT | 60 ps | partition passes; top 46.9 ps (sign-off) | R41 |
 | SLVT share | at most 35% of cells | partition 3.8%, top 10.6% (`check-shares`) | R41 |
 | Hold buffers | under 10% of cell area | partition 6.53%, top 2.75% (`check-shares`) | R41 |
-| Static IR drop | partition 1.0%, top 2.0%, sum 3% | partition 0.55%; top 1.94% on VSS, 1.87% on VDD (sign-off, each partition at its run's 171.4 mW); sum 2.49% | R41, R30 |
-| Estimated against extracted slack | 30 ps on 1,000 endpoints, mean 10 ps | partition 13 outside, mean -3.4 ps; top 92 outside, mean +9.4 ps (`check-correlation` on 5_grt); on the final database, as the check now runs, partition 3 and top 79 outside, means -3.0 and +9.9 ps (by hand) | R41 |
+| Static IR drop | partition 1.0%, top 2.0%, sum 3% | partition 0.553% (R45); top 1.94% on VSS, 1.87% on VDD (sign-off, each partition at its run's 171.4 mW); sum 2.49% | R45, R41, R30 |
+| Estimated against extracted slack | 30 ps on 1,000 endpoints, mean 10 ps | partition 2 outside, mean -3.0 ps (R45); top 79 outside, mean +9.9 ps (R41), 93 outside, mean +7.2 ps on its routed database before the ECO stage (R43); `check-correlation` run by hand; causes in R46 | R45, R41, R43, R46 |
 | DRC, LVS, routing | clean | both levels clean (sign-off) | R41 |
-| Sign-off | SIGNOFF PASS | partition **SIGNOFF PASS** (R41, 29 checks); top **SIGNOFF PASS** (R41 layout, 29 checks, in a `--record` run after its pending rows were removed) | R41 |
+| Sign-off | SIGNOFF PASS | partition **SIGNOFF PASS** (R45, 29 checks); top **SIGNOFF PASS** (R41 layout, 29 checks, in a `--record` run after its pending rows were removed) | R45, R41 |
 
 ## Repository
 

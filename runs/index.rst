@@ -192,8 +192,9 @@ repair (the tree stage repairs once more since ``2520079``, +40.1 ps on a
 copy of the same database), -2.0 ps after a global route with no overflow,
 0 violations after the detailed route and -94.1 ps extracted before the
 ECO stage, on a ``ctrl_clk`` command bit that drives the ingress's table
-decode; the ECO stage's repair got past RSZ-0074 again and its route
-restarted twice on DRT-1231.
+decode; the ECO stage's repair got past RSZ-0074 again, its route
+restarted twice on DRT-1231, and its first pass left -26.2 ps at SS, +2.2
+ps of hold at FF and -252.6 ps of shift-mode setup (+45.7 ps before it).
 R46 read where estimated and extracted slack part on R45's partition and
 R43's top: the partition's two endpoints outside the window are output
 ports on long wires whose neighbours differ from the typical net's (an M2

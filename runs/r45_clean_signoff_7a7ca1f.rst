@@ -111,5 +111,18 @@ EOL keep-out       0     222   0     94    0     57    0     9
 
 and on the upper cuts 19 cut-spacing markers on V5 and 108 on V6, and 2
 shorts on M7. The stage saved ``5_eco.odb`` at 17:01, and its finish step
-took the wires of 4,100 nets in its marker round and routed them again.
-The run was still in that step when this record was written.
+took the wires of 4,100 nets in its marker round and routed them again,
+down to 0 violations (16,040, 899, 500, 51, 3, 3, 0) and 0
+non-default-rule markers. On the new extraction the first pass read
+-26.2 ps at SS in the functional mode (TNS -128.7 ps), again on
+``command_job[0]_reg`` to ``u_ingress.table_lost[13]_reg``, and +2.2 ps of
+hold at FF, with 3,248 hold buffers (236.8 um2) and no pin of
+``scan_en`` over its limits. The shift mode's setup at SS, +45.7 ps before
+the stage, read -252.6 ps (TNS -12,030 ps) after it; which of the stage's
+changes did that was not read before this record was written.
+``scripts/eco_open.py`` asked for a second pass::
+
+    OPEN  eco_open build/imber_ecr/reports/5_eco_summary.rpt: setup_wns_slow_ps -26.2; shift_setup_wns_slow_ps -252.6
+
+which had started at 17:40 when this record was written. R45 has no top
+sign-off.

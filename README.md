@@ -39,10 +39,11 @@ its figure. Each figure below names its run, and each run its commit.
   `2520079`, +40.1 ps on the same database), a global route at -2.0 ps
   with no overflow and a detailed route with 0 violations. Extracted, the
   routed top read -94.1 ps before its ECO stage (R43: -38.0 ps).
-  Its ECO stage repaired to +10.4 ps on its own estimate; its route
-  restarted twice on DRT-1231 and stopped with 1,415 violations, and the
-  stage's marker round was running when this was written. R45 has no top
-  sign-off yet.
+  Its ECO stage's first pass (repair to +10.4 ps on its own estimate, two
+  DRT-1231 restarts, a marker round down to 0 violations) left -26.2 ps at
+  SS and +2.2 ps of hold at FF, and the shift mode's setup fell from
+  +45.7 to -252.6 ps; a second pass was running when this was written. R45
+  has no top sign-off yet.
 - **Correlation** (`check-correlation`) fails at both levels: partition 2
   of 1,000 endpoints outside 30 ps (R45), top 79 (R41) and 93 (R43, before
   its ECO stage). R46 found the causes: wires whose neighbours differ from

@@ -118,8 +118,12 @@ non-default-rule markers. On the new extraction the first pass read
 ``command_job[0]_reg`` to ``u_ingress.table_lost[13]_reg``, and +2.2 ps of
 hold at FF, with 3,248 hold buffers (236.8 um2) and no pin of
 ``scan_en`` over its limits. The shift mode's setup at SS, +45.7 ps before
-the stage, read -252.6 ps (TNS -12,030 ps) after it; which of the stage's
-changes did that was not read before this record was written.
+the stage, read -252.6 ps (TNS -12,030 ps) after it. An own session that
+loaded ``5_eco.odb`` as ``scripts/endpoint_slack.tcl`` does, with
+``5_eco.spef`` and the shift-mode SDC, read +5,521.5 ps on the worst
+``core_clk`` path and +5,266.3 ps on the worst ``ctrl_clk`` path, so where
+the finish step's figure comes from was not found before this record was
+written.
 ``scripts/eco_open.py`` asked for a second pass::
 
     OPEN  eco_open build/imber_ecr/reports/5_eco_summary.rpt: setup_wns_slow_ps -26.2; shift_setup_wns_slow_ps -252.6

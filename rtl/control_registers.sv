@@ -351,9 +351,11 @@ module control_registers
   // Interrupt
   // ---------------------------------------------------------------------------
 
-  // Counter changes are ignored while the core is in reset, because the reset
-  // clears the counters one core cycle after the flag rises.
-  assign counters_stable = !core_reset_flag;
+  // Counter changes are ignored while the flag or its last sample is high.
+  // The reset clears the counters one core cycle after the flag rises, so a
+  // ctrl edge in that cycle samples their old values, and the first edge
+  // after the flag falls would compare those with the cleared counters.
+  assign counters_stable = !core_reset_flag && !core_reset_sample;
 
   assign irq_events[0] = setup_done_event;
   assign irq_events[1] = setup_failed_event;

@@ -192,7 +192,7 @@ build/$(1)/5_route.odb: build/$(1)/route.stamp
 # the next make took the ECO session's database as the stage's result. Its
 # stamp is then touched, since make has already seen the database before the
 # stamp's recipe removes it.
-build/$(1)/eco.stamp: FORCE build/$(1)/5_route.odb flow/stages/eco.tcl flow/stages/eco_finish.tcl $(wildcard flow/blocks/$(1)/eco_legalize.tcl) $(FLOW_LIB) $(call block_settings,$(1)) build/tech/tech.tcl $(call block_views,$(1))
+build/$(1)/eco.stamp: FORCE build/$(1)/5_route.odb flow/stages/eco.tcl flow/stages/eco_finish.tcl $(FLOW_LIB) $(call block_settings,$(1)) build/tech/tech.tcl $(call block_views,$(1))
 	@if [ -f build/$(1)/eco.running ]; then rm -f build/$(1)/5_eco.odb; echo "ECO stage of $(1) was stopped before its end and runs again"; fi
 	$$(stamp)
 	@if [ -f build/$(1)/eco.running ]; then touch $$@; fi

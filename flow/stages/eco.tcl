@@ -243,12 +243,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend locked $inst
   }
 }
-
-# Block settings for the legalization of the moving cells
-set legalize_script $::env(PROJECT_ROOT)/flow/blocks/$block/eco_legalize.tcl
-if {[file exists $legalize_script]} {
-  source $legalize_script
-}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -250,6 +250,89 @@ foreach inst $locked {
 check_placement -verbose
 
 # ------------------------------------------------------------------------------
+# Pin access of the legalized cells
+# ------------------------------------------------------------------------------
+
+# The ECO route stopped on DRT-1231 at scan pins of flops beside the cells
+# that the repair placed (R45, R49), and every stop restarts the whole route.
+# The router's pin access therefore runs here first. Every moving cell that
+# it names, or that stands in the same row within two sites of a cell that
+# it names, is legalized again with two sites of padding on each side, for
+# at most two rounds.
+set eco_block [ord::get_db_block]
+set site_width [[[lindex [$eco_block getRows] 0] getSite] getWidth]
+set moving [dict create]
+foreach inst [$eco_block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] ||
+      [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    dict set moving $name $inst
+  }
+}
+for {set round 0} {1} {incr round} {
+  set access_log $reports/5_eco_pin_access_$round.log
+  tee -file $access_log pin_access
+  set channel [open $access_log]
+  set access_text [read $channel]
+  close $channel
+  set named [dict create]
+  foreach pattern {
+    {No access point for (\S+)/\S+ \(}
+    {Valid access pattern not found for inst (\S+)\(}
+    {Valid access pattern combination not found for (\S+)}
+  } {
+    foreach {match name} [regexp -all -inline $pattern $access_text] {
+      dict set named $name 1
+    }
+  }
+  puts "FLOW pin access round $round: [dict size $named] cells without access"
+  if {![dict size $named] || $round == 2} {
+    break
+  }
+  set again [dict create]
+  foreach name [dict keys $named] {
+    set inst [$eco_block findInst $name]
+    if {$inst eq "NULL"} {
+      flow_fail "pin access names $name, which is not in the block"
+    }
+    if {[dict exists $moving $name]} {
+      dict set again $name $inst
+    }
+    set box [$inst getBBox]
+    foreach {other_name other} $moving {
+      set other_box [$other getBBox]
+      if {[$other_box yMin] == [$box yMin] &&
+          [$other_box xMin] <= [$box xMax] + 2 * $site_width &&
+          [$other_box xMax] >= [$box xMin] - 2 * $site_width} {
+        dict set again $other_name $other
+      }
+    }
+  }
+  puts "FLOW pin access round $round: [dict size $again] moving cells placed again with padding"
+  if {![dict size $again]} {
+    break
+  }
+  set locked {}
+  foreach inst [$eco_block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $again [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  foreach inst [dict values $again] {
+    dpl::set_padding_inst $inst 2 2
+  }
+  detailed_placement
+  foreach inst [dict values $again] {
+    dpl::set_padding_inst $inst 0 0
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# ------------------------------------------------------------------------------
 # Changed nets
 # ------------------------------------------------------------------------------
 

@@ -121,15 +121,18 @@ The slave accepts a write when both ``s_axi_awvalid`` and ``s_axi_wvalid`` are
 high, and a read when ``s_axi_arvalid`` is high. It handles one write and one
 read at a time, and each takes at least one ``ctrl_clk`` cycle from acceptance
 to response. When a read and a write are accepted in the same cycle, the read
-returns the value from before the write. Byte strobes apply to the read-write
-registers. A write to SETUP or COMMAND acts whatever its strobes. A write to a
-read-only register, a write or read outside the map, and a refused command
-return SLVERR and change nothing. The responses of SETUP and COMMAND wait until
-the core side has answered (section 7.2), which takes a few cycles. Reserved
-bits read as zero, a read of SETUP or COMMAND returns zero, and address bits
-1 and 0 are ignored. ``s_axi_rdata`` and ``s_axi_rresp`` change only when a
-read response begins, and they are zero (OKAY) during a ctrl reset and until
-the next response.
+returns the value from before the write. A read accepted after a write returns
+the value that the write left. For SETUP and COMMAND this holds for a read
+accepted after the edge at which the write response begins. Byte strobes apply
+to the read-write registers. A write to SETUP or COMMAND acts whatever its
+strobes. A write to a read-only register, a write or read outside the map, and
+a refused command return SLVERR and change nothing. The responses of SETUP and
+COMMAND wait until the core side has answered (section 7.2), which takes a few
+cycles. Reserved bits read as zero and ignore writes, and SETUP ignores its
+data. A read of SETUP or COMMAND returns zero, and address bits 1 and 0 are
+ignored. ``s_axi_rdata`` and ``s_axi_rresp`` change only when a read response
+begins, and they are zero (OKAY) during a ctrl reset and until the next
+response.
 
 4.2 Register map
 ----------------
@@ -151,7 +154,8 @@ Offset  Name            Access  Fields
 0x018   LOST            RW      [15:0] lost mask, bit i for fragment index i
 0x01C   SETUP           WO      starts the setup of job JOB with SHAPE and LOST
 0x020   COMMAND         WO      [1:0] operation: 1 restart job JOB, 2 abort the open set,
-                                3 invalidate job JOB; 0 does nothing
+                                3 invalidate job JOB; 0 does nothing and returns OKAY, also
+                                during a core reset
 0x030   SETS_DONE       RO      chunk sets closed without error
 0x034   SETS_FAILED     RO      chunk sets closed with rebuilt_error
 0x038   DROPPED_BEATS   RO      fragment beats dropped and counted (section 6.3)
@@ -161,18 +165,36 @@ Offset  Name            Access  Fields
 ======  ==============  ======  ==============================================================
 
 ``irq`` is high while any bit of IRQ_STATUS is set together with the same bit
-of IRQ_ENABLE. The status bits are set as follows. Setup done and setup failed
-are set at the end of a setup (section 7.1). CRC error is set when CRC_ERRORS
-changes, order error when a chunk set is closed early or a beat is dropped for
-breaking the order, and chunk set done when SETS_DONE or SETS_FAILED changes.
-Every event sets its bit, whatever the phase of the core edge on which it
-happens. The clearing of the counters by ``core_rst_n`` is not an event. A write of 1 clears a status bit, and an event in the same cycle
-keeps it set.
+of IRQ_ENABLE. The events that set each status bit are listed in the following
+table, with the ``ctrl_clk`` edge at which the bit is set. Core edges are
+counted from the ``core_clk`` edge that takes the beat at the fragment input.
+
+===  ==============  =============================================  ==========================================
+Bit  Name            Event                                          ``ctrl_clk`` edge at which the bit is set
+===  ==============  =============================================  ==========================================
+0    setup done      a setup ends with its job valid (section 7.1)  the edge at which STATUS bit 1 falls
+1    setup failed    a setup fails (section 7.1)                    the edge at which STATUS bit 1 falls
+2    CRC error       the offset-63 beat of a fragment whose CRC     the first edge at least 6 core edges after
+                     does not match (CRC_ERRORS changes)            the beat
+3    order error     a beat dropped by rows 5 to 7 (section 6.3)    the first edge at least 3 core edges after
+                                                                    the beat
+3    order error     an ABORT that closes the open set              the edge at which ``s_axi_bvalid`` rises
+4    chunk set done  the beat that closes a set, or the dropped     the first edge at least 6 core edges after
+                     beat that closes it early (SETS_DONE or        the beat
+                     SETS_FAILED changes)
+4    chunk set done  an ABORT that closes the open set              the second edge after the one at which
+                                                                    ``s_axi_bvalid`` rises
+===  ==============  =============================================  ==========================================
+
+A beat that is held in the input register (section 6.1) sets its bits later by
+the cycles for which it is held. The clearing of the counters by ``core_rst_n``
+is not an event. A write of 1 clears a status bit at the edge that accepts the
+write, and an event at that same edge keeps the bit set.
 
 The four counters are 32 bits wide, count in the ``core_clk`` domain, wrap
 around, and are cleared by ``core_rst_n`` only. A read returns a value that
-the counter held at most two ``ctrl_clk`` cycles earlier. STATUS and
-JOB_STATE are read the same way.
+the counter held at most two ``ctrl_clk`` cycles before the read is accepted.
+STATUS and JOB_STATE are read the same way.
 
 5. Reset
 ========
@@ -198,25 +220,28 @@ fragment input              ``frag_ready`` low            a beat still waiting i
                                                           dropped as for an invalid job
 beats in flight, open set   discarded, no output          open set closed with
                                                           ``rebuilt_error``
-rebuilt output              ``rebuilt_valid`` low         unchanged, drains go on
+rebuilt output              ``rebuilt_valid`` low,        unchanged, drains go on
+                            chunks not yet out are cut
+                            and never finished
 job states                  valid jobs become halted,     every job becomes invalid
                             jobs in setup become invalid
 job descriptors and         kept                          kept, but unused until
 coefficients                                              set up again
 setup in progress           fails (setup failed)          abandoned
 counters                    cleared                       kept
-AXI4-Lite slave             SETUP and COMMAND return      ready and valid outputs
-                            SLVERR, other accesses work   low, registers cleared
+AXI4-Lite slave             SETUP and COMMAND             ready and valid outputs
+                            operations 1 to 3 return      low, registers cleared
+                            SLVERR, other accesses work
 ==========================  ============================  ============================
 
-``frag_ready`` and ``rebuilt_valid`` are low from the second ``core_clk`` edge
-at which ``core_rst_n`` is sampled low. ``s_axi_awready``, ``s_axi_wready``,
-``s_axi_arready``, ``s_axi_bvalid``, ``s_axi_rvalid`` and ``irq`` are low from
-the second ``ctrl_clk`` edge at which ``ctrl_rst_n`` is sampled low. Each of
-these outputs is driven from a registered out-of-reset flag, so it is also low
-in the first cycle after its reset ends. A transfer offered in that first cycle
-is accepted at the first cycle in which the ready output is high. Both resets
-together return the engine to its power-up state, with every job invalid.
+``frag_ready`` and ``rebuilt_valid`` are low after the first ``core_clk`` edge
+at which ``core_rst_n`` is sampled low, and the AXI4-Lite ready and valid
+outputs and ``irq`` after the first ``ctrl_clk`` edge at which ``ctrl_rst_n``
+is sampled low, through the first cycle after release. A read or write accepted
+at that first ``ctrl_clk`` edge gets no response. A transfer offered in the
+first cycle after release is accepted at the first cycle in which the ready
+output is high. Both resets together return the engine to its power-up state,
+with every job invalid.
 
 The ctrl side acts on ``ctrl_rst_n`` at the second ``ctrl_clk`` edge at which
 it is sampled low. The core side acts on ``core_rst_n`` at the third
@@ -239,16 +264,19 @@ within 20 cycles once the reason has gone.
 
 * no bank is free for a new chunk set in a partition that it needs (the beat
   waits until a drain has ended)
-
-A bank is free once its line 63 has passed into the output register or the
-skid register of the rebuilt output, which can be before that line is taken
-while ``rebuilt_ready`` is low. When ``rebuilt_ready`` is high in the cycles
-before the line 63 that frees the last bank needed is taken, the next beat
-offered is taken at the third edge after the edge that takes that line.
-While the first beat of a set waits for a bank, one more beat is taken behind
-it, and ``frag_ready`` then stays low until the waiting beat has left.
 * a coefficient write has waited 16 cycles for its macro (one cycle)
-* a command must close the open set (one cycle)
+* a command or a ctrl reset must close the open set (one cycle)
+* with 32 lanes, a beat is taken at most every second cycle
+
+A bank is free once its line 63 has passed into the output register or the skid
+register of the rebuilt output, which can be before that line is taken while
+``rebuilt_ready`` is low. When ``rebuilt_ready`` is high in the cycles before
+the line 63 that frees the last bank needed is taken, the next beat offered is
+taken at the third edge after the edge that takes that line. For a bank freed
+while ``rebuilt_ready`` is low, the beat waiting at the port is taken at the
+latest 20 cycles after the freeing line 63 is first shown on the rebuilt
+output. While the first beat of a set waits for a bank, one more beat is taken
+behind it, and ``frag_ready`` then stays low until the waiting beat has left.
 
 With 64 lanes, a 10+4 stripe with four lost fragments is accepted in 640
 cycles when the mover sends a beat in every cycle and the output is not held.
@@ -308,7 +336,8 @@ cannot be followed by a set that mixes two chunk positions.
 A set is closed early by a beat in rows 6 and 7, by the abort command, or by
 ``ctrl_rst_n``. Its chunks are still drained, all 64 lines each, with
 ``rebuilt_error`` high on every beat, and SETS_FAILED increases by one. The
-data of such a chunk is undefined.
+data of such a chunk is undefined. After a ctrl reset that closed a set, chunk
+set done may be set once for that close, and order error is not set.
 
 On the beat with offset 63 of a used fragment the engine compares the CRC32C
 of that fragment's chunk with ``frag_crc``. On a mismatch, CRC_ERRORS increases
@@ -332,17 +361,20 @@ with SLVERR, and nothing changes, in any of these cases:
 * another setup is still in progress
 * a chunk set is open for that job
 
+A SETUP answered with SLVERR sets neither setup done nor setup failed.
 Otherwise the job goes to the state in setup, its beats are dropped and
 counted, and the write returns OKAY. The engine then computes the recovery rows
 and writes them into the coefficient memories. When the last word is written
 the job becomes valid and setup done is set. If ``core_rst_n`` is asserted
-during a setup, the setup fails and setup failed is set. The job is then
-invalid, or halted when its last coefficient word had already been written and
-the job made valid at the core side just before the reset. A halted job of a
-failed setup has all its coefficients and can be restarted.
-A setup takes at most 4,000 ``ctrl_clk`` cycles, and STATUS bit 1 is high
-meanwhile. A job that was valid before can be set up again while no set of it
-is open.
+during a setup, the setup fails and setup failed is set. When the ctrl side saw
+the job made valid before the reset, setup done is set instead and the reset
+halts the job. A failed setup leaves the job invalid, or halted when its last
+coefficient word had already been written and the job made valid at the core
+side just before the reset. A halted job of a failed setup has all its
+coefficients and can be restarted. A setup takes at most 4,000 ``ctrl_clk``
+cycles from the acceptance of the SETUP write to setup done, and STATUS bit 1
+is high meanwhile. A job that was valid before can be set up again while no set
+of it is open.
 
 The decision whether a set is open for the job is taken by the core side on
 one ``core_clk`` edge, at which the job leaves the valid state. A first beat
@@ -352,16 +384,17 @@ job in setup.
 7.2 Commands
 ------------
 
-COMMAND operation 1 (restart) returns a halted job to valid, and does nothing to
-a job in another state. Operation 2 (abort) closes the open set early and halts
-its job, and does nothing when no set is open. Operation 3 (invalidate) makes
-the job invalid, and is refused with SLVERR while a set of that job is open or
-the job is in setup. Every command is refused with SLVERR while the core side is
-in reset. A SETUP or COMMAND whose answer from the core side is overtaken by a
-core reset also returns SLVERR, and its operation may have taken effect at the
-core side before the reset. JOB_STATE then shows the state that the reset left
-(section 5.2). A command written during a setup waits for the setup's current
-coefficient word, and its response is delayed accordingly.
+COMMAND operation 1 (restart) returns a halted job to valid, and does nothing
+to a job in another state. Operation 2 (abort) closes the open set early and
+halts its job, and does nothing when no set is open. Operation 3 (invalidate)
+makes the job invalid, and is refused with SLVERR while a set of that job is
+open or the job is in setup. Every command (operations 1 to 3) is refused with
+SLVERR while the core side is in reset. A SETUP or COMMAND whose answer from
+the core side is overtaken by a core reset also returns SLVERR, and its
+operation may have taken effect at the core side before the reset. JOB_STATE
+then shows the state that the reset left (section 5.2). A command written
+during a setup waits for the setup's current coefficient word, and its response
+is delayed accordingly.
 
 8. Rebuilt output
 =================
@@ -370,11 +403,13 @@ Each closed set gives one chunk for each of its lost fragments, 64 beats each,
 tagged with the job, the lost fragment's index and the line. The beats of one
 chunk leave in line order 0 to 63, and the chunks of one lost number leave in
 the order in which their sets closed. The chunks of different lost fragments
-interleave beat by beat in round-robin order. ``rebuilt_crc`` is the CRC32C of
-the rebuilt chunk on the beat with offset 63, and has no meaning on other
-beats. ``rebuilt_error`` is the same on every beat of a chunk. The output holds
-a beat while ``rebuilt_ready`` is low, and can be held for any time. Input
-stops only when both banks of a partition are full.
+interleave beat by beat in round-robin order. Chunks of one job and index that
+come from sets with different lost masks can interleave with equal tags, and
+each still leaves in line order. ``rebuilt_crc`` is the CRC32C of the rebuilt
+chunk on the beat with offset 63, and has no meaning on other beats.
+``rebuilt_error`` is the same on every beat of a chunk. The output holds a beat
+while ``rebuilt_ready`` is low, and can be held for any time. Input stops only
+when both banks of a partition are full.
 
 Once the first beat of a chunk has left, ``rebuilt_valid`` is high in every
 cycle after a cycle in which a beat was taken, until every chunk that has begun

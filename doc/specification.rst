@@ -473,8 +473,12 @@ E5     ``in_error`` held, counters updated                     ``in_error`` read
 A set closed early by an order error, by ABORT or by ``ctrl_reset_flag`` ends
 with one close beat to every partition that it uses. The close beat has
 ``in_last`` and ``in_tag[10]`` high and a coefficient of zero, so it adds
-nothing and starts the drain. It takes one E1 cycle, in which ``frag_ready`` is
-low, and needs no credit because its bank is already open.
+nothing and starts the drain. It needs no credit because its bank is already
+open. A close by ABORT or by ``ctrl_reset_flag`` takes an E1 cycle of its own
+and holds the beat in E0 for that cycle, which lowers ``frag_ready`` for one
+cycle when beats arrive at full rate. A close by an order error (rows 6 and 7
+of the classification) takes the E1 cycle of the dropped beat, and
+``frag_ready`` does not fall.
 
 SETS_DONE, SETS_FAILED, DROPPED_BEATS and CRC_ERRORS are 32-bit counters in the
 ingress. They count on ``core_clk`` from registered events, DROPPED_BEATS one

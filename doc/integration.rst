@@ -330,12 +330,13 @@ Level                  Ports                                                    
 ``imber_ecr``          ``ctrl_rst_n``, ``scan_in[19:18]``, ``scan_out[19:18]``    ctrl      377        4,000
 ``rebuild_partition``  ``in_valid``, ``in_data``, ``in_line``, ``in_last``,       core      377        4,500
                        ``in_tag``, ``in_error``
-``rebuild_partition``  ``in_coef``                                                core      650        4,500
+``rebuild_partition``  ``in_coef``                                                core      600        4,500
 ``rebuild_partition``  ``in_ready``                                               core      566        4,500
 ``rebuild_partition``  ``out_valid``, ``out_data``, ``out_line``, ``out_crc``,    core      620        4,500
                        ``out_tag``
-``rebuild_partition``  ``out_ready``                                              core      520        4,500
-``rebuild_partition``  ``core_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``     core      720        4,500
+``rebuild_partition``  ``out_ready``                                              core      480        4,500
+``rebuild_partition``  ``core_rst_n``                                             core      620        4,500
+``rebuild_partition``  ``scan_en``, ``scan_in``, ``scan_out``                     core      720        4,500
 =====================  =========================================================  ========  =========  ==========
 
 8. Resets

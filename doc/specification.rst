@@ -985,7 +985,9 @@ order_errors      duplicated, missing and early beats, another job mid-set, halt
                   SETUP, abort, invalidate and ctrl reset while a first beat waits for a bank, a new setup with
                   another lost mask while a beat of the job waits in the pending opener or in E0 behind it
 unused_fragments  every surviving fragment sent, and beats of an invalid job, while another set is open
-counters          64 dropped beats in a row, CRC mismatches on both core phases and on a set's last beat, ``irq``
+counters          64 dropped beats in a row, CRC mismatches on both core phases and on a set's last beat, ``irq``,
+                  a core reset of minimum length from each ctrl phase that clears non-zero counters with no
+                  status bit set, and chunk set done from the next set
 ================  ===================================================================================================
 
 12.3 Own checks

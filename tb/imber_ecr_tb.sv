@@ -3240,6 +3240,106 @@ module imber_ecr_tb;
       release_staged();
     endtask
 
+    // Holds core_rst_n low for the given number of core edges, the first of
+    // which is a ctrl_clk edge (CTRL_EDGE) or lies between two (OTHER_EDGE).
+    static task automatic apply_core_reset_phased(input int cycles, input int phase, output longint first_edge);
+      do
+        @(negedge core_clk);
+      while (ctrl_clk != ((phase == CTRL_EDGE) ? 1'b0 : 1'b1));
+      core_rst_n = 1'b0;
+      first_edge = edge_count + 1;
+      repeat (cycles) @(posedge core_clk);
+      @(negedge core_clk);
+      if (core_low_run != cycles)
+        fail($sformatf("bench: core reset sampled low at %0d edges, expected %0d", core_low_run, cycles));
+      core_rst_n = 1'b1;
+    endtask
+
+    // Job 61 leaves non-zero counters and an order error behind, IRQ_STATUS
+    // is cleared, and a core reset of minimum length then clears the counters.
+    // That clearing is no event, so IRQ_STATUS must stay 0 and irq low, while
+    // the next chunk set must still raise chunk set done.
+    static task automatic counter_clear_at_core_reset(int phase);
+      logic [31:0] value;
+      logic [1:0]  response;
+      longint      first_edge;
+      longint      irq_high_edge;
+      bit          watching;
+      int          slots [$];
+      string       where;
+      string       edge_name;
+
+      where = (phase == CTRL_EDGE) ? "core reset from a ctrl edge" : "core reset from between ctrl edges";
+      write_enable(5'h1F);
+
+      // counters and order error
+      if (job_state_model[61] == HALTED)
+        restart_job(61);
+      stage_set(61, SEQUENTIAL, 0);
+      release_staged();
+      slots = '{1};
+      stage_crc_error_set(61, ROUND_ROBIN, slots, ANY_EDGE);
+      wait_quiet(where);
+      make_stripe(61);
+      beat_queue.push_back(stripe_beat(61, 0, 5));
+      wait_quiet(where);
+      if (sets_done_model == 0 || sets_failed_model == 0 || crc_errors_model == 0 || dropped_beats_model == 0 ||
+          irq_model[IRQ_ORDER_ERROR] !== 1'b1 || job_state_model[61] != HALTED)
+        fail($sformatf("bench: %s: counters or order error not set up", where));
+      checkpoint({where, ", before"});
+      read_expect(IRQ_STATUS_ADDRESS, 32'h0, '1, {where, ", before: IRQ_STATUS"});
+      if (irq !== 1'b0)
+        fail($sformatf("%s, before: irq %b with IRQ_STATUS cleared", where, irq));
+
+      // reset, then IRQ_STATUS and the counters 20 cycles on
+      watching      = 1'b1;
+      irq_high_edge = 0;
+      fork
+        begin
+          apply_core_reset_phased(CORE_RESET_CYCLES, phase, first_edge);
+          wait_cycles(20);
+          read_register(IRQ_STATUS_ADDRESS, value, response);
+          if (response !== OKAY || value !== 32'h0) begin
+            fail($sformatf("%s: IRQ_STATUS reads 0x%02x (%s) after the reset, expected 0x00",
+                           where, value, response_name(response)));
+            clear_irq_bits(5'h1F);
+          end
+          read_expect(SETS_DONE_ADDRESS,     32'h0, '1, {where, ": SETS_DONE"});
+          read_expect(SETS_FAILED_ADDRESS,   32'h0, '1, {where, ": SETS_FAILED"});
+          read_expect(DROPPED_BEATS_ADDRESS, 32'h0, '1, {where, ": DROPPED_BEATS"});
+          read_expect(CRC_ERRORS_ADDRESS,    32'h0, '1, {where, ": CRC_ERRORS"});
+          check_status(where);
+          check_job_state(61, where);
+          watching = 1'b0;
+        end
+        while (watching) begin
+          @(posedge sample_point);
+          if (irq !== 1'b0 && irq_high_edge == 0)
+            irq_high_edge = edge_count + 1;
+        end
+      join
+      edge_name = (first_edge % 2 == 1) ? "rising" : "falling";
+      note($sformatf("%s: core_rst_n sampled low from edge %0d, ctrl_clk %s there", where, first_edge, edge_name));
+      if ((first_edge % 2 == 1) != (phase == CTRL_EDGE))
+        fail($sformatf("bench: %s placed at edge %0d", where, first_edge));
+      if (irq_high_edge != 0)
+        fail($sformatf("%s: irq high at core edge %0d after the first low-sampled edge %0d",
+                       where, irq_high_edge, first_edge));
+      if (irq_model != '0 || irq_uncertain != '0)
+        fail($sformatf("bench: %s: IRQ_STATUS modelled 0x%02x, 0x%02x unpredicted", where, irq_model, irq_uncertain));
+
+      // a real event still reaches IRQ_STATUS
+      restart_job(61);
+      stage_set(61, SHUFFLED, 0);
+      release_staged();
+      wait_quiet({where, ", next set"});
+      read_expect(IRQ_STATUS_ADDRESS, 32'h10, '1, {where, ", next set: IRQ_STATUS"});
+      ctrl_sample_point();
+      if (irq !== 1'b1)
+        fail($sformatf("%s, next set: irq low with chunk set done", where));
+      checkpoint({where, ", next set"});
+    endtask
+
     static task automatic test_counters();
       beat_t beat;
       int    position;
@@ -3321,6 +3421,10 @@ module imber_ecr_tb;
       restart_job(61);
       setup_job(63, 3, 3, 16'h0031);
       checkpoint("setup irq");
+
+      // counters cleared by a minimum core reset at both phases
+      counter_clear_at_core_reset(CTRL_EDGE);
+      counter_clear_at_core_reset(OTHER_EDGE);
     endtask
 
     // =========================================================================

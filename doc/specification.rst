@@ -65,7 +65,7 @@ pin), and each partition registers its pin again. The top's own core units take
 ``core_reset``, which is ``core_reset_early`` registered once more. Both levels
 therefore act on the reset at the third edge at which the port is sampled low.
 The four partition registers are kept from merging in synthesis, because the
-partition's 720 ps input budget would leave a single net from the south port
+partition's 620 ps input budget would leave a single net from the south port
 too little of the cycle to reach all four partitions. The egress arbiter in the
 east strip takes kept copies of both stages (``egress_reset_early`` and
 ``egress_reset``), which equal ``core_reset_early`` and ``core_reset`` at
@@ -95,6 +95,7 @@ every valid and control flop, E0 to E5 at once  1               1
 clock gate latch                                0               0
 reset flag seen by the other domain             2               1
 core copy of the cleared ``command_toggle``     0               1
+ctrl sample of the cleared counters             2               0
 close beat of the open set                      0               1
 longest chain                                   3               3
 ==============================================  ==============  ==============
@@ -109,15 +110,18 @@ reset clears ``command_toggle`` at its second edge, and the core must copy the
 cleared value while ``ctrl_reset_flag`` is still high, which takes a third edge.
 The core's own flops clear after its two reset registers, at the third edge,
 and the flag, taken from the first register, is seen by the ctrl side within
-the two edges after it, also by the third edge. Each minimum is therefore the
-longest chain, three edges of the reset's own clock.
+the two edges after it, also by the third edge. The ctrl side ignores counter
+changes while the flag or its last sample is high. With the port sampled low
+at n edges, its last ignored edge is core edge n + 2 or n + 3, counted from the
+first low-sampled edge, and the counters read as cleared from edge 4, so two
+edges are enough for that edge to sample the cleared counters. Each minimum
+is therefore the longest chain, three edges of the reset's own clock.
 
 The testbench applies every reset at these lengths. With a core reset of two
-cycles it fails: a SETUP that meets the reset can leave its job valid, because
-the ctrl side need not see ``core_reset_flag`` at either of its edges, and the
-clearing of the counters can raise the set-done interrupt (``reset_both`` in
-every run, ``reset_core`` in two of 30 seeds). With a ctrl reset of two cycles
-no run failed, so the third ctrl edge rests on the count above alone.
+cycles only ``reset_both`` fails, in every one of 30 seeds, where a SETUP
+whose timing the bench derives from the three-cycle length completes with its
+job valid. ``reset_core`` passes 30 of 30 seeds at two cycles, and with a ctrl
+reset of two cycles no run failed, so each minimum rests on the count above.
 
 2.3 Effect of each reset
 ------------------------
@@ -1250,7 +1254,11 @@ cfca1ae, b82ab94           R19b placed: setup -82.1 ps at SS from ``u_ingress.he
                            1,193 to 1,226 nets across the middle of the east strip    partitions 0 and 1 and partitions 2 and 3 (7.3),
                            after global placement, two a bit from the four-way        proved equivalent to the four-way merge
                            merge of the drains                                        (``make check-rtl-equiv``)
+5587762                    failing test: the ``counters`` run's core reset of         counter events also masked at the first ctrl edge
+                           exactly 3 cycles from a ``ctrl_clk`` edge read             after ``core_reset_flag`` falls (section 2.2)
+                           IRQ_STATUS 0x1C with no event, at 64 and 32 lanes
 =========================  =========================================================  =====================================================
 
-The changes leave the behaviour at the ports as it was. Their figures are in
-runs R17, R18, R22 and R39.
+The first four changes leave the behaviour at the ports as it was, with their
+figures in runs R17, R18, R22 and R39. The last removes an interrupt that the
+Imber-ECR interface, section 4.2, does not allow.

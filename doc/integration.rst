@@ -154,31 +154,26 @@ went from 0 to 88,298 track-gcells, and the M7 resources of the whole top from
 ----------------------------------------
 
 Each Liberty view carries a ``min_clock_tree_path`` and a
-``max_clock_tree_path`` arc on ``core_clk``. They are compared in the
-following table with the latency measured on the hand-off netlist and SPEF
-(rise, ps). "Routed" is the partition's own figure of R12, with the SDC's
-``BUFx4_ASAP7_75t_R`` driver on the clock port and the 5% derate. The top
-drives the pin from a ``BUFx16f_ASAP7_75t_SL``, with which the routed
-partition of R41 read 230.0 ps at SS against 253.2 ps with the ``BUFx4``
-(Imber-ECR constraints, section 3).
+``max_clock_tree_path`` arc on ``core_clk``, the latency from the clock pin to
+the earliest and the latest sink with an ideal edge at the pin and no derate.
+They are compared in the following table with the latency that
+``check-insertion`` measures on the partition's final netlist and SPEF, with
+the 5% derate and the top's trunk cell ``BUFx16f_ASAP7_75t_SL`` driving the
+clock port (rise, ps, run R50).
 
-========  ====================  ========================  ========================
-Corner    Liberty arcs          Pin to sinks, 5% derate   Routed (R12)
-          min / max             early / late              early / late
-========  ====================  ========================  ========================
-slow      128.7 / 258.4         122.3 / 271.3             148.0 / 302.2
-typical   103.6 / 206.0         98.4 / 216.3              113.7 / 234.5
-fast      91.5 / 179.5          86.9 / 188.5              96.9 / 200.2
-========  ====================  ========================  ========================
+========  ====================  ==================================
+Corner    Liberty arcs          ``check-insertion``
+          min / max             earliest early / latest late
+========  ====================  ==================================
+slow      112.1 / 213.3         111.4 / 230.4
+typical   88.0 / 180.0          86.6 / 192.5
+fast      75.9 / 168.2          74.4 / 179.3
+========  ====================  ==================================
 
-The arcs are exactly the latency from the clock pin to the earliest and the
-latest sink with an ideal edge at the pin and no derate. The routed figure
-adds the port driver, which reaches the first tree buffers 24 to 28 ps after
-the edge at the slow corner with a slew of about 60 ps, and the derate. The
-arcs are single values, so they do not follow the slew that the top delivers
-to the pin, which changes the latency by about 1 ps at that slew. Measured
-from the pin with the derate, the partition takes 271.3 ps at the slow corner
-against its 250 ps share.
+The measured figures add the trunk cell's delay to the first tree buffers and
+the derate. The arcs are single values, so they do not follow the slew that the
+top delivers to the pin. Measured from the pin with the derate, the partition
+takes 230.4 ps at the slow corner against its 250 ps share.
 
 5. Supply
 =========

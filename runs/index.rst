@@ -226,8 +226,8 @@ again (SIGNOFF PASS, the same figures as R45) and placed the top at +85.7
 ps with +40.1 ps after the tree, so both stage margins held in a clean run
 for the first time. The top's global route read +2.1 ps with no overflow,
 its detailed route left 0 violations, and its extraction read -88.1 ps
-before the ECO stage, on the job-table read from ``command_job``. The ECO
-stage was running at the end of that session.
+before the ECO stage, on the job-table read from ``command_job``. Its
+build folder was lost with the machine before the ECO stage ended.
 
 2. Known weaknesses of the checks
 =================================

@@ -88,4 +88,6 @@ the same copy when the make's pass summary of each pass appears. Its route
 had stopped twice on DRT-1231 by 23:00, on the SE pins of
 ``u_ingress.copy_decode[901]_reg`` and ``u_job_table.entry_lost[479]_reg``,
 and its third attempt routed to its end at about 23:30 (1,558 nets). The
-finish step followed. The next session resumes the run from its stamps.
+finish step followed. The session ended with it, and the machine was
+replaced before the next session, so the run's build folder was lost and the
+top of R49 has no ECO result and no sign-off. R50 built both levels again.

@@ -21,79 +21,73 @@ readme-image` from `doc/images/imber_ecr_routed.png`.
 
 ## Status
 
-**Both levels have passed sign-off, but not yet in one clean `make
-signoff`, and the project's own correlation check fails at both levels. No
+**The partition is signed off. The top is not signed off on the current
+RTL, and the project's own correlation check fails at both levels. No
 release has been made.** Every open item stands in `signoff/pending` with
 its figure. Each figure below names its run, and each run its commit.
 
-- **The partition `rebuild_partition` is signed off: SIGNOFF PASS**, 29
-  checks, from clean `make signoff` runs (R35, R38, R41, R45, R49). In R49,
-  at `ebab4f5`: setup +16.6 ps at SS, hold +3.9 ps at FF, static drop
-  0.553%, the same as R45.
-- **The top `imber_ecr` passed sign-off once: SIGNOFF PASS**, 29 checks, on
-  the layout of R41 (`9c5571c`), in a `--record` run after three stale
-  pending rows were removed: setup +2.6 ps at SS, hold +2.9 ps at FF, static
-  drop 1.94% on VSS against 2.0%.
-- **R49**, the clean `make signoff` at `ebab4f5`, placed the top at +85.7
-  ps and read +40.1 ps after the tree (hold +9.9 ps at FF), so both stage
-  margins hold in a clean run for the first time. Global route read +2.1 ps
-  with no overflow, and detailed route left 0 violations. Extracted, the
-  routed top read -88.1 ps at SS before its ECO stage, on the job-table
-  read from `command_job` to `u_ingress.table_lost` (R45: -94.1 ps). The
-  ECO stage was running when this was written: its route finished in a
-  third attempt after two DRT-1231 stops on scan-enable pins, and its
-  finish step followed. R49 has no top sign-off yet.
-- **Scan enable:** R45's ECO stage left -252.6 ps of shift-mode setup in the
-  flow's own timing. R47 traced it to the enable, which the electrical
-  repair had strung into a chain of 54 buffers (6.0 ns). Since `e500cdd`
-  the top builds the enable's tree by location (197 buffers), and R49's
-  global route read +4,793.0 ps there.
-- **Correlation** (`check-correlation`) fails at both levels: partition 2
-  of 1,000 endpoints outside 30 ps (R45), top 79 (R41) and 93 (R43, before
-  its ECO stage). R46 found the causes: wires whose neighbours differ from
-  the typical net's, the clock rule's spacing on the top's trunk, and the
-  sink paths of long nets with many sinks. No per-layer fit closes them,
-  and the item stays open after three set-ups have missed it at each level.
-- **Flat timing** (`check-timing-flat`) read -1.1 ps at SS on R41, from
-  `u_partition0/out_valid` to the egress. The top's ECO stage keeps 20 ps
-  of setup against it since `9edf6b6`, not yet through a clean run.
-- **Mutants:** one partition survivor is caught by a new check in the
-  bench, and the six others change no port and are proved equivalent
-  (`make check-mutant-proofs`, R48). The sign-off command still counts the
-  six as survivors.
-- The egress merges the four drains in two kept pairs (R39), proved
-  equivalent to the old four-way merge (`make check-rtl-equiv`). The RTL is
-  frozen at `87b5fe0` and has changed since only where section 14 of the
-  specification lists a reason (R17, R22, R39). The bench, coverage and
-  mutants pass on it.
+- **The partition `rebuild_partition` is signed off: SIGNOFF PASS** in R50,
+  built from a clean checkout at `0ad6c2e`: setup +21.1 ps at SS, hold +5.4
+  ps at FF, static drop 0.553%, 31,135 cells.
+- **The top `imber_ecr`:** its last signed-off layout (R41, `9c5571c`,
+  SIGNOFF PASS in a `--record` run) predates the counter mask of `5587762`
+  in `control_registers`, so it is not the layout of the current RTL. R50
+  builds the top again from that RTL: placed +86.0 ps, +40.4 ps after the
+  tree (hold +10.0 ps at FF), +3.2 ps after global route with no overflow.
+  Its later stages were running when this was written.
+- **Core reset and IRQ_STATUS (`5587762`):** a core reset of the minimum 3
+  cycles whose first low-sampled edge fell on a `ctrl_clk` edge raised
+  IRQ_STATUS bits with no event. The counter events are now also masked at
+  the ctrl edge after the reset flag falls, and the bench's `counters` run
+  applies that reset at both phases (it failed before the mend at 64 and 32
+  lanes). Bench, coverage and mutants pass on the mended RTL (R50).
+- **ECO route:** the ECO stage runs the router's pin access before its route
+  since `0ad6c2e`. In R50 the partition's ECO route ran in one attempt where
+  R45 and R49 stopped twice on DRT-1231 on the same repair. No ECO script or
+  metal-change patch is kept outside the flow; the ECO stage of the flow is
+  the only one.
+- **Correlation** (`check-correlation`) fails at both levels: partition 19
+  of 1,000 endpoints outside 30 ps (R50, mean -2.7 ps), top 79 (R41) and 93
+  (R43, before its ECO stage). R46 found the causes: wires whose neighbours
+  differ from the typical net's, the clock rule's spacing on the top's
+  trunk, and the sink paths of long nets with many sinks. No per-layer fit
+  closes them, and the item stays open after three set-ups have missed it
+  at each level.
+- **Mutants:** one partition survivor is caught by a check in the bench,
+  and the six others change no port and are proved equivalent (`make
+  check-mutant-proofs`, R48). The sign-off command still counts the six as
+  survivors.
+- The RTL is frozen at `87b5fe0` and has changed since only where section
+  14 of the specification lists a reason (R17, R22, R39, and the failing
+  `counters` run for `5587762`).
 
 ## Targets and measured results
 
 The targets of the specification are listed against the latest measured
 figures in the following table, each with its run and the commit of its
-flow or RTL. R41 is the clean `make signoff` at `9c5571c`, R45 the one at `7a7ca1f` and R49 the one at `ebab4f5`.
+flow or RTL. R41 is the clean `make signoff` at `9c5571c`, and R50 the clean build of both levels at `0ad6c2e`, on the current RTL.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Throughput, 10+4 stripe at 64 lanes | 640 cycles | 640 cycles | R11, R18 `0147fe0`; sign-off bench R41 |
-| Testbench | BENCH PASS | 12 of 12 runs at 64 lanes, 12 of 12 at 32 lanes | R18 `0147fe0` |
-| Coverage from the bench | 90% lines and branches | top 99.8% and 99.5%, partition 100% | R41 `9c5571c` |
-| Mutants | 26 of 30 (top), 14 of 20 (partition draw) | top 28 of 30 and 19 of 20 (93.3% and 95.0%), partition 28 of 30 and 19 of 20 (93.3% and 95.0%); the six survivors left change no port and are proved equivalent (`make check-mutant-proofs`) | R48 |
+| Testbench | BENCH PASS | 12 of 12 runs at 64 lanes, 12 of 12 at 32 lanes | R50 `5587762` |
+| Coverage from the bench | 90% lines and branches | top 99.8% and 99.5%, partition 100% | R50 `5587762` |
+| Mutants | 26 of 30 (top), 14 of 20 (partition draw) | top 28 of 30 and 19 of 20 (93.3% and 95.0%), partition 28 of 30 and 19 of 20 (93.3% and 95.0%); the six survivors left change no port and are proved equivalent (`make check-mutant-proofs`, R48) | R50 `5587762` |
 | Port-to-write latency | at most 7 cycles | 6 cycles, asserted in every bench run | R18 `0147fe0` |
-| Cells | partition about 26,000, top about 41,000 | partition 25,511 at synthesis, 31,480 routed; top 44,045 at synthesis, 52,938 routed | R41 `9c5571c` |
+| Cells | partition about 26,000, top about 41,000 | partition 25,511 at synthesis, 31,135 routed (R50); top 44,231 at synthesis (R50), 52,938 routed (R41) | R50 `0ad6c2e`, R41 `9c5571c` |
 | Outline | partition at most 15,300 um2, top at most 104,700 um2 | 15,286.8 um2 and 104,654.0 um2 | R41 |
-| Setup WNS at SS, placed | +85 ps | partition +85.5 ps; top +85.7 ps | R49 `ebab4f5` |
-| Setup WNS at SS, after the tree | +40 ps | partition +42.2 ps; top +40.1 ps | R49 `ebab4f5` |
-| Setup WNS at SS, routed and extracted | 0 | partition +16.6 ps (sign-off, R49); top +2.6 ps (sign-off, R41), -88.1 ps before the ECO stage (R49); flat -1.1 ps (`check-timing-flat`, R41) | R49 `ebab4f5`, R41 `9c5571c` |
-| Hold, every corner | 0 | partition +3.9 ps at FF (sign-off, R49); top +2.9 ps at FF (sign-off, R41); flat +2.9 ps (R41) | R49, R41 |
+| Setup WNS at SS, placed | +85 ps | partition +85.5 ps; top +86.0 ps | R50 `0ad6c2e` |
+| Setup WNS at SS, after the tree | +40 ps | partition +42.2 ps; top +40.4 ps | R50 `0ad6c2e` |
+| Setup WNS at SS, routed and extracted | 0 | partition +21.1 ps (sign-off, R50); top +2.6 ps (sign-off, R41, RTL before `5587762`); flat -1.1 ps (`check-timing-flat`, R41) | R50 `0ad6c2e`, R41 `9c5571c` |
+| Hold, every corner | 0 | partition +5.4 ps at FF (sign-off, R50); top +2.9 ps at FF (sign-off, R41); flat +2.9 ps (R41) | R50, R41 |
 | Insertion delay | 595 ps to every sink, skew 100 ps, partition 250 ps, port to partition pin 300 ps | flat 420.9 ps, skew 97.9 ps at SS and 82.4 ps at FF; partition 229.0 to 229.4 ps in the flat tree, 253.2 ps alone with the SDC's input driver on its clock port (230.0 ps with the top's trunk cell, as the check now times it, by hand); port to partition pin 194.5 ps (`check-insertion`) | R41 |
 | Clock-pin slew at TT | 60 ps | partition passes; top 46.9 ps (sign-off) | R41 |
 | SLVT share | at most 35% of cells | partition 3.8%, top 10.6% (`check-shares`) | R41 |
 | Hold buffers | under 10% of cell area | partition 6.53%, top 2.75% (`check-shares`) | R41 |
-| Static IR drop | partition 1.0%, top 2.0%, sum 3% | partition 0.553% (R49); top 1.94% on VSS, 1.87% on VDD (sign-off, each partition at its run's 171.4 mW); sum 2.49% | R49, R41, R30 |
-| Estimated against extracted slack | 30 ps on 1,000 endpoints, mean 10 ps | partition 2 outside, mean -3.0 ps (R45); top 79 outside, mean +9.9 ps (R41), 93 outside, mean +7.2 ps on its routed database before the ECO stage (R43); `check-correlation` run by hand; causes in R46 | R45, R41, R43, R46 |
+| Static IR drop | partition 1.0%, top 2.0%, sum 3% | partition 0.553% (R50); top 1.94% on VSS, 1.87% on VDD (sign-off, each partition at its run's 171.4 mW); sum 2.49% | R50, R41, R30 |
+| Estimated against extracted slack | 30 ps on 1,000 endpoints, mean 10 ps | partition 19 outside, mean -2.7 ps (R50); top 79 outside, mean +9.9 ps (R41), 93 outside, mean +7.2 ps on its routed database before the ECO stage (R43); causes in R46 | R50, R41, R43, R46 |
 | DRC, LVS, routing | clean | both levels clean (sign-off) | R41 |
-| Sign-off | SIGNOFF PASS | partition **SIGNOFF PASS** (R49, 29 checks); top **SIGNOFF PASS** (R41 layout, 29 checks, in a `--record` run after its pending rows were removed) | R49, R41 |
+| Sign-off | SIGNOFF PASS | partition **SIGNOFF PASS** (R50, 28 checks and the lock); top **SIGNOFF PASS** on the R41 layout, whose RTL predates `5587762` (29 checks, in a `--record` run after its pending rows were removed) | R50, R41 |
 
 ## Repository
 

@@ -49,9 +49,8 @@ Every input, the clock ports included, is driven by a ``BUFx4_ASAP7_75t_R``
 and every output carries 4 fF. At the top, each partition's ``core_clk`` pin
 is driven by a ``BUFx16f_ASAP7_75t_SL`` of the trunk, 3 um below the pin;
 ``check-insertion`` times the partition alone with that cell on its clock
-port. With the ``BUFx4`` the routed partition alone read 253.2 ps
-of insertion at SS against its 250 ps share (R41), with the trunk's cell
-230.0 ps. The flow writes the partition's timing views
+port, and read 230.4 ps of insertion at SS against its 250 ps share (R50).
+With the ``BUFx4`` the routed partition alone read 253.2 ps (R41). The flow writes the partition's timing views
 with ``::writing_views`` set to 1, which leaves out the drivers. A view written
 with them would carry the driver's delay in every arc, and the top would count
 it twice. The derates are listed in the following table.

@@ -10,12 +10,12 @@ holds four instances of the hardened partition ``rebuild_partition``, which is
 built, abstracted and timed as a block of its own, and 67 memory macros
 (``fakeregfile_64x64`` in the partitions and ``fakeram7_256x32`` at the top).
 The ports and their behaviour are given in the Imber-ECR interface, and the
-design in the Imber-ECR specification. Neither level is signed off yet, and
-section 10 lists what is still open.
+design in the Imber-ECR specification. Both levels are signed off (SIGNOFF
+PASS in run R50), and section 10 lists what is still open.
 
-Every figure names the run that made it (Imber-ECR runs). Figures of the top
-come from its final database of run R15, and those of the partition from its
-routed database of run R12, unless a row says otherwise.
+Every figure names the run that made it (Imber-ECR runs). Figures of both
+levels come from their final databases of run R50, built from a clean
+checkout at ``0ad6c2e``, unless a row says otherwise.
 
 2. Hand-off views
 =================
@@ -55,12 +55,9 @@ The state of the views of each level is given in the following table.
 =====================  ==========================  ====================================================
 Level                  Views                       Source
 =====================  ==========================  ====================================================
-``rebuild_partition``  all, in ``handoff/``        routed database of R12. GDS, LEF and Liberty are the
-                                                   files that the top's sign-off run R15 read (same
-                                                   SHA-256).
-``imber_ecr``          GDS, netlist, SPEF          final database of R15 (``build/imber_ecr/6_final.*``)
-``imber_ecr``          LEF, Liberty, ``handoff/``  not written, ``make views BLOCK=imber_ecr`` has not
-                                                   run
+``rebuild_partition``  all, in ``handoff/``        final database of R50; the top's sign-off run of R50
+                                                   read the same GDS, LEF and Liberty files
+``imber_ecr``          all, in ``handoff/``        final database of R50
 =====================  ==========================  ====================================================
 
 2.3 Corners
@@ -87,8 +84,8 @@ table.
 =====================  =================  ==========  ===============  =====
 Level                  Die (um)           Area (um2)  Goal (um2)       Run
 =====================  =================  ==========  ===============  =====
-``rebuild_partition``  200.772 x 76.140   15,286.8    at most 15,300   R12
-``imber_ecr``          273.348 x 382.860  104,654.0   at most 104,700  R15
+``rebuild_partition``  200.772 x 76.140   15,286.8    at most 15,300   R50
+``imber_ecr``          273.348 x 382.860  104,654.0   at most 104,700  R50
 =====================  =================  ==========  ===============  =====
 
 The top is 1.40 times as tall as it is wide, with its core 1.08 um inside the
@@ -222,19 +219,18 @@ typical corner.
 =====================  =====  ======  ==================================  ==================================  =====
 Level                  Share  Drop    Path                                Measured                            Run
 =====================  =====  ======  ==================================  ==================================  =====
-``imber_ecr``          2.0%   14 mV   bumps to the partitions' M6 pins    ``VDD`` 1.35%, ``VSS`` 1.32%,       R36
-                                      and to the top's own cells          ``make check-top-grid`` on R32
-                                                                          with the R36 grid
-``rebuild_partition``  1.0%   7 mV    M6 supply pins to every cell and    0.55% (3.9 mV), sign-off            R30
-                                      macro
+``imber_ecr``          2.0%   14 mV   bumps to the partitions' M6 pins    ``VDD`` 1.86% (13.0 mV), ``VSS``    R50
+                                      and to the top's own cells          1.67%, sign-off
+``rebuild_partition``  1.0%   7 mV    M6 supply pins to every cell and    ``VDD`` 0.539%, ``VSS`` 0.553%      R50
+                                      macro                               (3.9 mV), sign-off
 =====================  =====  ======  ==================================  ==================================  =====
 
-The top's figure counts each partition's power (171.4 mW, R30) drawn along
-its M6 supply pins. The sign-off's own analysis draws it at one node joined
-to the pins' end stubs and middles, and read 4.85% on ``VDD`` and 5.03% on
-``VSS`` on R32's grid. On the R36 grid the same model read 1.87% and 1.66% in
-the project's own session, where it read 4.66% and 5.06% on R32's grid
-(Imber-ECR specification, section 10.2).
+The two levels add to 2.42% against the 3% of the chip's rail. The top's
+figures count each partition's power (171.2 mW, R50). The sign-off draws it
+at one node joined to the ends and middles of the partition's supply pins;
+``make check-top-grid``, which draws it along the M6 supply pins, read
+``VDD`` 1.38% and ``VSS`` 1.34% on R50 (Imber-ECR specification, section
+10.2).
 
 6. Clocks
 =========
@@ -263,25 +259,27 @@ paths between them as synchronous.
 
 The port budgets of section 7 are counted from the mean clock arrival at the
 registers behind the ports. That arrival and the largest offset of a port
-register from it are given in the following table (sign-off run R15).
+register from it are given in the following table (sign-off run of R50, both
+modes alike).
 
 ============  =======  =========  ===================  ======================
 Clock         Corner   Mean (ps)  Largest offset (ps)  Sign-off limit (ps)
 ============  =======  =========  ===================  ======================
-``core_clk``  slow     614.1      136.0                47.2
-``core_clk``  typical  532.5      129.0                47.2
-``core_clk``  fast     492.2      125.9                47.2
-``ctrl_clk``  slow     396.0      9.5                  94.3
-``ctrl_clk``  typical  314.0      5.5                  94.3
-``ctrl_clk``  fast     270.1      3.8                  94.3
+``core_clk``  slow     346.4      24.5                 47.2
+``core_clk``  typical  279.7      18.7                 47.2
+``core_clk``  fast     245.2      20.2                 47.2
+``ctrl_clk``  slow     366.7      10.9                 94.3
+``ctrl_clk``  typical  286.2      9.4                  94.3
+``ctrl_clk``  fast     242.9      10.5                 94.3
 ============  =======  =========  ===================  ======================
 
 To every flop and macro, partitions included, ``core_clk`` takes up to
-998.7 ps at the slow corner with a skew of 388.1 ps, against 595 ps and
-100 ps, and ``ctrl_clk`` up to 440.9 ps with 27.4 ps (``check-insertion``,
-R15). Note that the ``ctrl_clk`` port registers are clocked 218 ps ahead of
-the ``core_clk`` port registers at the slow corner, although the
-specification builds both trees to the same insertion delay.
+423.1 ps at the slow corner with a skew of 99.8 ps, against 595 ps and
+100 ps, and ``ctrl_clk`` up to 415.4 ps with 31.8 ps (``check-insertion``,
+R50). Note that the ``ctrl_clk`` port registers are clocked 20.3 ps after
+the ``core_clk`` port registers at the slow corner and 2.3 ps before them at
+the fast corner, because the two trees are built to the same insertion delay
+from different entry points.
 
 The fragment input comes from the adjacent data mover and the rebuilt output
 goes to the distant host DMA, and both exchange their streams with the block
@@ -301,9 +299,9 @@ change of the block's tree, so the chip must take them from the delivered run.
 The top delivers ``core_clk`` to the middle of each partition's south edge. Of
 the 595 ps insertion delay, 300 ps are allowed from the top's port to a
 partition pin and 250 ps from the pin to every sink inside. The port to pin
-delay is 720.7 ps at the slow corner (R15), because the trunk detours round the
-partition column, and the partition takes 302.2 ps as routed (R12), or
-271.3 ps from its pin (section 4.2).
+delay is 196.3 ps at the slow corner, and the partition takes 229.4 to
+229.8 ps from its pin in the flat tree, or 230.4 ps alone (section 4.2,
+``check-insertion``, R50).
 
 7. Port budgets
 ===============
@@ -360,26 +358,28 @@ in any order, and both must be applied at power-up.
 The block has 20 chains, each within one clock domain. ``scan_in[i]`` and
 ``scan_out[i]`` stand on the south edge, and chain 4p+c runs through chain c of
 ``u_partition<p>``. The chains are listed in the following table. The lengths
-are those of the flow's stitching, and the output polarity is that found by the
-scan flush of the final netlists (``check-scan``, R15), which passed on all 20
-chains. The kit's scan flop has only an inverting output, so a chain with an
-odd number of inversions returns its data inverted.
+and the output polarity are those that the scan flush of the final netlists
+(``check-scan``, R50) found, which passed on all 20 chains and matched the
+lengths of the database's stitching. The kit's scan flop has only an
+inverting output, so a chain with an odd number of inversions returns its
+data inverted.
 
 ==================================  ============  =======================  ==============  ========
 Chains                              Clock         Through                  Length (flops)  Output
 ==================================  ============  =======================  ==============  ========
 0 to 2, 4 to 6, 8 to 10, 12 to 14   ``core_clk``  partition chains 0 to 2  990             true
 3, 7, 11, 15                        ``core_clk``  partition chain 3        991             inverted
-16, 17                              ``core_clk``  top                      4,020           true
+16                                  ``core_clk``  top                      4,173           inverted
+17                                  ``core_clk``  top                      4,174           true
 18                                  ``ctrl_clk``  top                      1,731           inverted
 19                                  ``ctrl_clk``  top                      1,732           true
 ==================================  ============  =======================  ==============  ========
 
-The block holds 27,347 scan flops, 3,961 in each partition and 11,503 at the
-top. In the shift mode both clocks run at 10 ns with ``scan_en`` high, and a
-full load of the longest chain takes 4,020 cycles. Every clock gate (715 at
-the top and 12 in each partition) takes ``scan_en`` as its test enable, so
-every flop shifts.
+The block holds 27,654 scan flops, 3,961 in each partition and 11,810 at the
+top (R50). In the shift mode both clocks run at 10 ns with ``scan_en`` high,
+and a full load of the longest chain takes 4,174 cycles. Every clock gate
+(855 at the top and 271 in each partition, copies included) takes
+``scan_en`` as its test enable, so every flop shifts.
 
 10. Known misses
 ================
@@ -388,40 +388,16 @@ The misses that stand in ``signoff/pending`` are listed in the following
 table, each with the run that measured it. A later run replaces the figure of
 its row.
 
-=====================  ===========================  ==================================================  ==============  ========
-Level                  Check                        Figure                                              Target          Run
-=====================  ===========================  ==================================================  ==============  ========
-``rebuild_partition``  hold at FF                   -2.2 ps on one endpoint, func and shift             0               R13
-``rebuild_partition``  clock-pin slew at TT         114 ps on 51 of 3,961 pins                          60 ps           R13
-``rebuild_partition``  static drop                  2.20% on ``VDD``, 2.19% on ``VSS``                  1.0%            R13
-``rebuild_partition``  insertion delay              302.2 ps at SS                                      250 ps          R12
-``rebuild_partition``  stage margins                +2.5 ps after the tree, -6.2 ps routed              +40 ps, 0       R12
-``rebuild_partition``  correlation                  45 of 1,000 endpoints outside 30 ps, mean -7.2 ps   0, 10 ps        R12
-``imber_ecr``          setup at SS                  -379.1 ps, 674 of 26,030 endpoints                  0               R15
-``imber_ecr``          hold at FF                   -290.8 ps, 3,009 endpoints                          0               R15
-``imber_ecr``          pulse width at SS            -52.3 ps on 11 clock pins                           0               R15
-``imber_ecr``          port skew of ``core_clk``    136.0 ps at SS, 779 of 1,907 port registers         47.2 ps         R15
-``imber_ecr``          clock-pin slew at TT         444.6 ps on 24 pins                                 60 ps           R15
-``imber_ecr``          slew                         1.66 ns at SS on 1,085 pins, the scan enable of     0.32 ns         R15
-                                                    the clock gate copies
-``imber_ecr``          capacitance                  52.3 fF on 5 flop outputs                           46.1 fF         R15
-``imber_ecr``          static drop                  10.56% on ``VSS``, 73.9 mV                          2.0%            R15
-``imber_ecr``          DRC                          111 width and 10 bend markers on the double-width   0               R15
-                                                    clock wires
-``imber_ecr``          routing                      32 markers, 30 of them on the double-width clock    0               R15
-                                                    wires
-``imber_ecr``          levels                       the partition GDS that the top reads has no         a run of its    R15
-                                                    sign-off run of its own                             own
-both                   flat timing                  func setup -633.5 ps at SS, hold -290.8 ps at FF,   0               R15
-                                                    shift hold -287.7 ps at FF
-both                   insertion delay and skew     ``core_clk`` 998.7 ps and 388.1 ps at SS            595, 100 ps     R15
-``imber_ecr``          port to partition pin        720.7 ps at SS                                      300 ps          R15
-``imber_ecr``          stage margins                +33.1 ps placed (R14), -110.1 ps after the tree,    +85, +40 ps, 0  R14, R15
-                                                    -385.4 ps routed
-``imber_ecr``          correlation                  640 of 1,000 endpoints outside 30 ps, mean          0, 10 ps        R15
-                                                    +52.4 ps
-=====================  ===========================  ==================================================  ==============  ========
+=====================  ==============================  ================================================  ==========  =====
+Level                  Check                           Figure                                            Target      Run
+=====================  ==============================  ================================================  ==========  =====
+``rebuild_partition``  correlation                     19 of 1,000 endpoints outside 30 ps, mean         0, 10 ps    R50
+                                                       -2.7 ps
+``imber_ecr``          correlation                     55 of 1,000 endpoints outside 30 ps, mean         0, 10 ps    R50
+                                                       +4.5 ps
+=====================  ==============================  ================================================  ==========  =====
 
-Most misses of the top follow from the clock trunk and tap wires, which
-detoured round the partition column in R15 because global routing counted M7
-over the partitions as blocked (section 4.1).
+Every other target of both levels is met in R50: setup +1.4 ps at SS and
+hold +1.9 ps at FF at the top, +21.1 ps and +5.4 ps in the partition, flat
+timing +1.4 ps, static drop 1.86% at the top and 0.553% in the partition,
+and the stage margins of both levels.

@@ -17,15 +17,15 @@ R02  imber_ecr          bench on RTL      --        --        --      --        
 R03  imber_ecr          synthesis         -9.5      -59.4     --      --        --   41,395         6,206       r03_top_synthesis
 R04  imber_ecr          global placement  -511.2    -119,511  --      664 (*)   --   --             7,539       r04_top_global_placement
 R05  rebuild_partition  placement         +51.2     0         --      --        --   25,823         3,767       r05_partition_placement
-R06  rebuild_partition  synthesis         --        --        --      --        --   23,707 (**)    3,505       r05_partition_placement
+R06  rebuild_partition  synthesis         --        --        --      --        --   23,707 (a)     3,505       r05_partition_placement
 R07  imber_ecr          bench on RTL      --        --        --      --        --   --             --          r02_bench_first_runs
 R08  imber_ecr          mutants           --        --        --      --        --   --             --          r08_mutants
 R09  rebuild_partition  placement         +75.0     0         --      --        --   --             4,064       r09_partition_drain_skid
 R10  imber_ecr          placement         -203.7    -34,170   --      --        --   47,005         7,563       r10_top_placement
-R11  imber_ecr          placement         +48.4     0         --      --        --   41,165 (***)   --          r11_top_rtl_timing
+R11  imber_ecr          placement         +48.4     0         --      --        --   41,165 (b)     --          r11_top_rtl_timing
 R12  rebuild_partition  sign-off (full)   +1.5      0         -2.2    0         0    31,390         4,498       r12_partition_back_end
 R13  rebuild_partition  sign-off, record  +1.5      0         -2.2    0         0    31,390         4,498       r13_partition_signoff
-R14  imber_ecr          clock tree        -177.8    --        +4.6    --        --   45,010 (****)  7,746       r14_top_clock_tree
+R14  imber_ecr          clock tree        -177.8    --        +4.6    --        --   45,010 (c)     7,746       r14_top_clock_tree
 R15  imber_ecr          final and GDS     -385.4    -91,289   -290.8  0         32   52,441         9,039       r15_top_back_end
 R16  rebuild_partition  views (trial)     +8.4      0         -74.7   0         0    --             4,567       r16_partition_trial
 R17  imber_ecr          synthesis         +124.0    0         --      --        --   42,859         7,660       r17_gate_enable
@@ -61,11 +61,12 @@ R46  both               correlation       --        --        --      --        
 R47  imber_ecr          trials            --        --        --      --        --   --             --          r47_top_trials_r45
 R48  both               mutants           --        --        --      --        --   --             --          r48_mutant_survivors
 R49  both               ECO stage (top)   -88.1(#)  -1,063    -12.3   0         0    --             --          r49_clean_signoff_ebab4f5
+R50  both               sign-off (full)   +1.4      0         +1.9    0         0    51,757         8,672       r50_clean_build_0ad6c2e
 ===  =================  ================  ========  ========  ======  ========  ===  =============  ==========  =============================
 
 (*) from a trial global route of the top after placement, made on a scratch
-copy of the flow, not by the committed flow. (**) including the 16 macros; its
-slack is not reported at synthesis. (***) at synthesis. (****) at placement,
+copy of the flow, not by the committed flow. (a) including the 16 macros; its
+slack is not reported at synthesis. (b) at synthesis. (c) at placement,
 before the tree. (+) after three extra iterations in an own session; R37's
 stage did not converge and was stopped, and its slack is that after the tree.
 (#) extracted with OpenRCX before the ECO stage's repair; the global route
@@ -228,6 +229,11 @@ for the first time. The top's global route read +2.1 ps with no overflow,
 its detailed route left 0 violations, and its extraction read -88.1 ps
 before the ECO stage, on the job-table read from ``command_job``. Its
 build folder was lost with the machine before the ECO stage ended.
+R50 built both levels again from a clean checkout at ``0ad6c2e``, with the
+counter mask of ``5587762`` and the ECO stage's pin access ahead of its route.
+Every ECO route of both levels ran in one attempt. The partition signed off
+(+21.1 ps, +5.4 ps), and the top reached +1.4 ps at SS and +1.9 ps of hold
+after one ECO pass and signed off once its figures were recorded.
 
 2. Known weaknesses of the checks
 =================================
@@ -312,9 +318,9 @@ not yet answered.
 - The ECO and final stages' running marks (``ae25f0c``) have not yet been
   seen at work on a stopped stage. R42 set the top's mark by hand before
   make started, and no test in the repository repeats it.
-- The top's ECO stage stopped on DRT-1231 at scan pins of untouched flops
-  in R39, R40 (three times) and R41; each stop costs a route of the changed nets, and the
-  cause is not fixed.
+- The ECO route stopped on DRT-1231 in R39 to R49. With pin access ahead
+  of the route (``0ad6c2e``) no route of R50 stopped, but the pin access
+  named no cell, so why it helps is not known.
 - The clock-gate copies that shared a point and lost a clock in two scratch
   copies of R40 are kept apart since ``d10a6dd``; that the clock-tree stage
   then passes its check with the top's own fit was seen once, in R43.

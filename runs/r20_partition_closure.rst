@@ -37,7 +37,7 @@ first rows still had the first budgets of ``in_coef`` and ``out_ready``).
 Trial                                              Flops (ps)       Macros (ps)      Setup
 =================================================  ===============  ===============  =========
 copies, gated nets built too                       205.5 to 284.0   136.5 to 223.4   +13.3
-copies, port net only, first budgets              148.2 to 236.3   126.4 to 182.7   -0.5
+copies, port net only, first budgets               148.2 to 236.3   126.4 to 182.7   -0.5
 in_coef at 600 ps, balance_levels, 12 per leaf     148.8 to 255.5   134.2 to 206.7   +19.4
 port net only, three budgets split (section 4)     148.2 to 236.3   126.4 to 182.7   +15.4
 early capture of three inputs from any net         154.3 to 251.8   129.0 to 167.1   +5.0
@@ -79,14 +79,14 @@ routed database of R12 and solved with OpenROAD's own analysis and the
 instance power of R13's sign-off run (the own run reproduces R13's 2.20%
 on VDD). The results are listed in the following table.
 
-=====================================================  =====  =============================
-Grid (M5 and M6 pitch in um)                           VDD    Worst place
-=====================================================  =====  =============================
-5.4 and 5.4 (R12)                                      2.20%  bank-0 macros, 15.4 mV
-5.4 and 5.4, M5 at 1.08 over the macros                1.58%  slice-0 clock driver, 11.1 mV
-2.7 and 5.4, M5 at 1.08 over the macros                0.84%  slice-4 clock driver, 5.9 mV
-5.4 and 5.4, M5 at 1.08 over the macros, drivers moved 0.65%  slice-1 channel, 4.6 mV
-=====================================================  =====  =============================
+========================================================  =====  =============================
+Grid (M5 and M6 pitch in um)                              VDD    Worst place
+========================================================  =====  =============================
+5.4 and 5.4 (R12)                                         2.20%  bank-0 macros, 15.4 mV
+5.4 and 5.4, M5 at 1.08 over the macros                   1.58%  slice-0 clock driver, 11.1 mV
+2.7 and 5.4, M5 at 1.08 over the macros                   0.84%  slice-4 clock driver, 5.9 mV
+5.4 and 5.4, M5 at 1.08 over the macros, drivers moved    0.65%  slice-1 channel, 4.6 mV
+========================================================  =====  =============================
 
 With the macros fed, the worst drop moved to the slice clock drivers, which
 stood 3 um from the nearest strap at the end of an M2 rail. The run has the

@@ -24,14 +24,14 @@ which the routed top does not hold for every pin. With ``estimate_parasitics
 -placement`` ahead of the SPEF the rebuffered nets take Steiner trees and
 every other net keeps its extracted parasitics. The repair then ran through:
 
-=====================================  ===================================
-Step                                   Result
-=====================================  ===================================
-slew and capacitance, ``scan_en`` free 165 slew violations, 152 buffers in 146 nets, 19 resized
-setup, 5 ps margin                     7 buffers, 8 resized, 1 pin swap, WNS +6.2 ps on estimates
-hold, functional and shift             75 and 16 hold buffers
-changed                                277 cells, 540 nets routed again
-=====================================  ===================================
+=======================================  ===========================================================================
+Step                                     Result
+=======================================  ===========================================================================
+slew and capacitance, ``scan_en`` free   165 slew violations, 152 buffers in 146 nets, 19 resized
+setup, 5 ps margin                       7 buffers, 8 resized, 1 pin swap, WNS +6.2 ps on estimates
+hold, functional and shift               75 and 16 hold buffers
+changed                                  277 cells, 540 nets routed again
+=======================================  ===========================================================================
 
 2. Route
 ========

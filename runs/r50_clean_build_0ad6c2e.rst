@@ -24,14 +24,14 @@ at 64 and 32 lanes::
 
 and the reset between ctrl edges passed. On the mend every run passes:
 
-================================  ===========================  ===========================
-Check                             Top (``signoff --only``)     Partition
-================================  ===========================  ===========================
-bench, 64 lanes                   16 of 16 items, 12 runs      15 of 15 items
-bench, 32 lanes (``check-lanes``) 12 of 12 runs                --
-coverage, lines and branches      99.78% and 99.49%            100% and 100%
-mutants, all and control          28 of 30 and 19 of 20        28 of 30 and 19 of 20
-================================  ===========================  ===========================
+==================================  ===========================  ===========================
+Check                               Top (``signoff --only``)     Partition
+==================================  ===========================  ===========================
+bench, 64 lanes                     16 of 16 items, 12 runs      15 of 15 items
+bench, 32 lanes (``check-lanes``)   12 of 12 runs                --
+coverage, lines and branches        99.78% and 99.49%            100% and 100%
+mutants, all and control            28 of 30 and 19 of 20        28 of 30 and 19 of 20
+==================================  ===========================  ===========================
 
 The two uncovered lines of the top (``control_registers.sv`` 275 and 276) and
 the survivors are those of R48. A 3-cycle reset swept against a RESTART and a
@@ -80,12 +80,68 @@ project's folder; ``--only lock`` passed there once the lock was reachable.
 3. Top
 ======
 
-The top's stages so far (ps):
+The top's stages (ps):
 
 ==============  ===========  ==========  ==================================
 Stage           Setup (SS)   Hold (FF)   R49
 ==============  ===========  ==========  ==================================
 place           +86.0        --          +85.7
+clock tree      +40.4        +10.0       +40.1, +9.9
+global route    +3.2         +5.0        +2.1, +5.0
+ECO, before     -21.4        -9.3        -88.1, -12.3
+ECO, pass 1     +1.4         +1.9        --
+final           +1.4         +1.9        --
 ==============  ===========  ==========  ==================================
 
-The later stages were running when this record was written.
+Global route had no overflow and detailed route 0 violations (07:04 to
+07:46). Before the ECO stage the worst path ran from ``core_reset_reg`` to
+``u_ingress.gen_broadcast[0].u_gate.u_icg_clone24`` (TNS -316.3 ps). The ECO
+stage changed 542 cells and 1,041 nets, its pin access named no cell, and its
+route ran to 0 violations in one attempt; its finish step left setup +1.4 ps
+at SS and no pin over its limits, so no second pass ran. The final top has
+51,757 cells and 3,134 hold buffers (2.63% of cell area). The sign-off run::
+
+    SIGNOFF FAIL imber_ecr (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+    fail cell_area_um2: 8672.3, recorded as 8941.2 (within 179)
+    fail wire_length_um: 7.4199e+05, recorded as 9.1824e+05 (within 1.84e+04)
+
+Every other check passed: setup +1.4 ps at SS, hold +1.9 ps at FF, static
+drop 1.86% on ``VDD`` and 1.67% on ``VSS``, port skew 24.5 ps on ``core_clk``
+at SS, clock-pin slew 38.5 ps at TT. The ``record`` check compares the figures
+with those of ``runs/signoff.csv``, which were R41's. A run with
+``--record`` on the same build (10:54 to 11:53) wrote this layout's 15
+figures there::
+
+    SIGNOFF PASS imber_ecr: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: bench_lanes=64 bench_stripe_cycles=640 synth_cells=44224 die_area_um2=1.0465e+05 core_area_um2=1.0324e+05 cell_area_um2=8672.3 wire_length_um=7.4199e+05 power_mw=732.73 period_ns=0.943 setup_slack_ns=0.001364 hold_slack_ns=0.001851 timed_endpoints=54814 exceptions=2 excepted_endpoints=0 stripe_cycles_at_64_lanes=640
+
+With those figures in ``runs/signoff.csv``, a plain run on the same build
+(14:59 to 15:30, ``-j 8``, its own ``--out``) compared them and passed::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS imber_ecr: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top is signed off on R50's layout.
+
+4. Own checks
+=============
+
+``make checks``, ``check-reset-x``, ``check-scan-partition`` and
+``check-scan-top`` ran on R50's final databases:
+
+======================  ==============================================  =======
+Check                   Figure                                          Verdict
+======================  ==============================================  =======
+flat timing             setup +1.4 ps SS, hold +1.9 ps FF, shift        pass
+                        hold +5.4 ps FF
+insertion delay         ``core_clk`` 423.1 ps, skew 99.8 ps at SS;      pass
+                        partition in the flat tree 229.4 to 229.8 ps;
+                        port to partition pin 196.3 ps
+stage margins           top +86.0, +40.4, +1.4 ps; partition +85.5,     pass
+                        +42.2, +21.1 ps
+shares                  SLVT 7.8% and 3.8%, hold buffers 2.63% and      pass
+                        5.98%
+top grid                VDD 1.38%, VSS 1.34%                            pass
+correlation             top 55, partition 19 of 1,000 outside 30 ps     fail
+reset-x, scan flushes   both levels                                     pass
+======================  ==============================================  =======

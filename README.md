@@ -12,7 +12,7 @@ chunk with its CRC32C.
 
 <img src="doc/images/imber_ecr_small.png" alt="imber_ecr after detailed routing and its ECO stage" width="480">
 
-The picture shows the top of run R41 (flow of `9c5571c`) after detailed
+The picture shows the top of run R50 (`0ad6c2e`) after detailed
 routing and its ECO stage: the four partitions in one column with 12 um
 channels, the ingress and the coefficient SRAMs in the west strip, the egress
 in the east strip and control in the south strip, with the clock trunk and
@@ -21,34 +21,31 @@ readme-image` from `doc/images/imber_ecr_routed.png`.
 
 ## Status
 
-**The partition is signed off. The top is not signed off on the current
-RTL, and the project's own correlation check fails at both levels. No
-release has been made.** Every open item stands in `signoff/pending` with
-its figure. Each figure below names its run, and each run its commit.
+**Both levels are signed off on the current RTL: SIGNOFF PASS for
+`rebuild_partition` and for `imber_ecr` in R50, built from a clean checkout
+at `0ad6c2e`.** The project's own correlation check fails at both levels.
+No release has been made. Every open item stands in `signoff/pending` with
+its figure.
 
-- **The partition `rebuild_partition` is signed off: SIGNOFF PASS** in R50,
-  built from a clean checkout at `0ad6c2e`: setup +21.1 ps at SS, hold +5.4
-  ps at FF, static drop 0.553%, 31,135 cells.
-- **The top `imber_ecr`:** its last signed-off layout (R41, `9c5571c`,
-  SIGNOFF PASS in a `--record` run) predates the counter mask of `5587762`
-  in `control_registers`, so it is not the layout of the current RTL. R50
-  builds the top again from that RTL: placed +86.0 ps, +40.4 ps after the
-  tree (hold +10.0 ps at FF), +3.2 ps after global route with no overflow.
-  Its later stages were running when this was written.
-- **Core reset and IRQ_STATUS (`5587762`):** a core reset of the minimum 3
-  cycles whose first low-sampled edge fell on a `ctrl_clk` edge raised
-  IRQ_STATUS bits with no event. The counter events are now also masked at
-  the ctrl edge after the reset flag falls, and the bench's `counters` run
-  applies that reset at both phases (it failed before the mend at 64 and 32
-  lanes). Bench, coverage and mutants pass on the mended RTL (R50).
-- **ECO route:** the ECO stage runs the router's pin access before its route
-  since `0ad6c2e`. In R50 the partition's ECO route ran in one attempt where
-  R45 and R49 stopped twice on DRT-1231 on the same repair. No ECO script or
-  metal-change patch is kept outside the flow; the ECO stage of the flow is
-  the only one.
+- **Partition `rebuild_partition`: SIGNOFF PASS** (R50): setup +21.1 ps at
+  SS, hold +5.4 ps at FF, static drop 0.553%, 31,135 cells.
+- **Top `imber_ecr`: SIGNOFF PASS** (R50): setup +1.4 ps at SS, hold +1.9 ps
+  at FF, static drop 1.86%, 51,757 cells, 0 DRC and routing markers. Its
+  figures in `runs/signoff.csv` were written by the sign-off command's
+  `--record` run on this layout, and a run that compares them passed with
+  30 checks (`SIGNOFF PASS imber_ecr: 30 passed`).
+- **Own checks on R50:** flat timing, insertion delay and skew, stage
+  margins, shares, the top's grid, the four-state reset and the scan
+  flushes of both levels pass; correlation fails (below).
+- **Core reset:** a core reset of the minimum 3 cycles raises no IRQ_STATUS
+  bit at either phase of the clocks (`5587762`); the bench's `counters` run
+  applies it at both phases at 64 and 32 lanes.
+- **ECO:** the ECO stage of the flow (`make eco`) is the only ECO of the
+  delivered layout; no ECO script or metal-change patch is kept outside
+  the flow.
 - **Correlation** (`check-correlation`) fails at both levels: partition 19
-  of 1,000 endpoints outside 30 ps (R50, mean -2.7 ps), top 79 (R41) and 93
-  (R43, before its ECO stage). R46 found the causes: wires whose neighbours
+  of 1,000 endpoints outside 30 ps (mean -2.7 ps) and top 55 (mean +4.5
+  ps), both R50. R46 found the causes: wires whose neighbours
   differ from the typical net's, the clock rule's spacing on the top's
   trunk, and the sink paths of long nets with many sinks. No per-layer fit
   closes them, and the item stays open after three set-ups have missed it
@@ -65,29 +62,30 @@ its figure. Each figure below names its run, and each run its commit.
 
 The targets of the specification are listed against the latest measured
 figures in the following table, each with its run and the commit of its
-flow or RTL. R41 is the clean `make signoff` at `9c5571c`, and R50 the clean build of both levels at `0ad6c2e`, on the current RTL.
+flow or RTL. R50 is the clean build of both levels at `0ad6c2e`, on the
+current RTL, with their sign-off runs and the project's own checks.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, 10+4 stripe at 64 lanes | 640 cycles | 640 cycles | R11, R18 `0147fe0`; sign-off bench R41 |
+| Throughput, 10+4 stripe at 64 lanes | 640 cycles | 640 cycles (sign-off `goals`) | R50 `0ad6c2e` |
 | Testbench | BENCH PASS | 12 of 12 runs at 64 lanes, 12 of 12 at 32 lanes | R50 `5587762` |
 | Coverage from the bench | 90% lines and branches | top 99.8% and 99.5%, partition 100% | R50 `5587762` |
 | Mutants | 26 of 30 (top), 14 of 20 (partition draw) | top 28 of 30 and 19 of 20 (93.3% and 95.0%), partition 28 of 30 and 19 of 20 (93.3% and 95.0%); the six survivors left change no port and are proved equivalent (`make check-mutant-proofs`, R48) | R50 `5587762` |
 | Port-to-write latency | at most 7 cycles | 6 cycles, asserted in every bench run | R18 `0147fe0` |
-| Cells | partition about 26,000, top about 41,000 | partition 25,511 at synthesis, 31,135 routed (R50); top 44,231 at synthesis (R50), 52,938 routed (R41) | R50 `0ad6c2e`, R41 `9c5571c` |
-| Outline | partition at most 15,300 um2, top at most 104,700 um2 | 15,286.8 um2 and 104,654.0 um2 | R41 |
-| Setup WNS at SS, placed | +85 ps | partition +85.5 ps; top +86.0 ps | R50 `0ad6c2e` |
-| Setup WNS at SS, after the tree | +40 ps | partition +42.2 ps; top +40.4 ps | R50 `0ad6c2e` |
-| Setup WNS at SS, routed and extracted | 0 | partition +21.1 ps (sign-off, R50); top +2.6 ps (sign-off, R41, RTL before `5587762`); flat -1.1 ps (`check-timing-flat`, R41) | R50 `0ad6c2e`, R41 `9c5571c` |
-| Hold, every corner | 0 | partition +5.4 ps at FF (sign-off, R50); top +2.9 ps at FF (sign-off, R41); flat +2.9 ps (R41) | R50, R41 |
-| Insertion delay | 595 ps to every sink, skew 100 ps, partition 250 ps, port to partition pin 300 ps | flat 420.9 ps, skew 97.9 ps at SS and 82.4 ps at FF; partition 229.0 to 229.4 ps in the flat tree, 253.2 ps alone with the SDC's input driver on its clock port (230.0 ps with the top's trunk cell, as the check now times it, by hand); port to partition pin 194.5 ps (`check-insertion`) | R41 |
-| Clock-pin slew at TT | 60 ps | partition passes; top 46.9 ps (sign-off) | R41 |
-| SLVT share | at most 35% of cells | partition 3.8%, top 10.6% (`check-shares`) | R41 |
-| Hold buffers | under 10% of cell area | partition 6.53%, top 2.75% (`check-shares`) | R41 |
-| Static IR drop | partition 1.0%, top 2.0%, sum 3% | partition 0.553% (R50); top 1.94% on VSS, 1.87% on VDD (sign-off, each partition at its run's 171.4 mW); sum 2.49% | R50, R41, R30 |
-| Estimated against extracted slack | 30 ps on 1,000 endpoints, mean 10 ps | partition 19 outside, mean -2.7 ps (R50); top 79 outside, mean +9.9 ps (R41), 93 outside, mean +7.2 ps on its routed database before the ECO stage (R43); causes in R46 | R50, R41, R43, R46 |
-| DRC, LVS, routing | clean | both levels clean (sign-off) | R41 |
-| Sign-off | SIGNOFF PASS | partition **SIGNOFF PASS** (R50, 28 checks and the lock); top **SIGNOFF PASS** on the R41 layout, whose RTL predates `5587762` (29 checks, in a `--record` run after its pending rows were removed) | R50, R41 |
+| Cells | partition about 26,000, top about 41,000 | partition 25,511 at synthesis, 31,135 routed; top 44,231 at synthesis, 51,757 routed | R50 `0ad6c2e` |
+| Outline | partition at most 15,300 um2, top at most 104,700 um2 | 15,286.8 um2 and 104,654.0 um2 | R50 |
+| Setup WNS at SS, placed | +85 ps | partition +85.5 ps; top +86.0 ps | R50 |
+| Setup WNS at SS, after the tree | +40 ps | partition +42.2 ps; top +40.4 ps | R50 |
+| Setup WNS at SS, routed and extracted | 0 | partition +21.1 ps, top +1.4 ps (sign-off); flat +1.4 ps (`check-timing-flat`) | R50 |
+| Hold, every corner | 0 | partition +5.4 ps at FF, top +1.9 ps at FF (sign-off); flat +1.9 ps, shift +5.4 ps | R50 |
+| Insertion delay | 595 ps to every sink, skew 100 ps, partition 250 ps, port to partition pin 300 ps | flat 423.1 ps, skew 99.8 ps at SS and 83.4 ps at FF; partition 229.4 to 229.8 ps in the flat tree, 230.4 ps alone; port to partition pin 196.3 ps (`check-insertion`) | R50 |
+| Clock-pin slew at TT | 60 ps | partition 36.9 ps, top 38.5 ps (sign-off) | R50 |
+| SLVT share | at most 35% of cells | partition 3.8%, top 7.8% (`check-shares`) | R50 |
+| Hold buffers | under 10% of cell area | partition 5.98%, top 2.63% (`check-shares`) | R50 |
+| Static IR drop | partition 1.0%, top 2.0%, sum 3% | partition 0.553% on VSS; top 1.86% on VDD, 1.67% on VSS (sign-off, each partition at its run's 171.2 mW); sum 2.42% | R50 |
+| Estimated against extracted slack | 30 ps on 1,000 endpoints, mean 10 ps | partition 19 outside, mean -2.7 ps; top 55 outside, mean +4.5 ps; causes in R46 | R50, R46 |
+| DRC, LVS, routing | clean | both levels clean (sign-off) | R50 |
+| Sign-off | SIGNOFF PASS | partition **SIGNOFF PASS** (28 checks, and the lock in a run of its own); top **SIGNOFF PASS** (30 checks, the recorded figures compared) | R50 |
 
 ## Repository
 
@@ -134,8 +132,8 @@ and a stopped final stage runs again. `NUM_THREADS` (default 6) pins the thread 
 `make power-sources` copies the bump feed points of the top's floorplan into
 `signoff/imber_ecr.power.toml`, which the top's sign-off configuration
 includes. `make readme-image` makes the README's small picture from the
-routed picture of the top. `make signoff` from a clean checkout built both
-levels to the end in R41 (section Status says what it left open).
+routed picture of the top. R50 built both levels from a clean checkout with `make views`, then ran
+`signoff run` on each and the project's own checks one by one.
 
 The project's own checks cover what the sign-off command does not measure.
 Each prints a verdict line for each target and fails when it cannot run, and
